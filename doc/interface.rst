@@ -1,0 +1,437 @@
+Jiangxi-CAL interface
+=====================
+
+This page specifies what is seen at the ports and in the registers of ``jiangxi_cal``.
+It is written to verify from: every number and rule that a testbench needs is here or in the
+arithmetic of the specification (:doc:`spec`).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - west
+     - ``fft_valid``
+     - in
+     - 1
+     - clk_cal
+     - beat valid; no backpressure
+   * - west
+     - ``fft_chain``
+     - in
+     - 2
+     - clk_cal
+     - RF chain of the beat
+   * - west
+     - ``fft_symbol``
+     - in
+     - 3
+     - clk_cal
+     - pilot symbol within the burst
+   * - west
+     - ``fft_index``
+     - in
+     - 12
+     - clk_cal
+     - subcarrier of lane 0, even; lane 1 carries ``fft_index + 1``
+   * - west
+     - ``fft_i0``, ``fft_q0``
+     - in
+     - 16 each
+     - clk_cal
+     - lane 0 sample, signed I and Q
+   * - west
+     - ``fft_i1``, ``fft_q1``
+     - in
+     - 16 each
+     - clk_cal
+     - lane 1 sample, signed I and Q
+   * - east
+     - ``est_valid``
+     - out
+     - 1
+     - clk_cal
+     - record valid
+   * - east
+     - ``est_data``
+     - out
+     - 64
+     - clk_cal
+     - estimate or code record; all zeros while ``est_valid`` is low
+   * - north
+     - ``cfg_req``, ``cfg_write``
+     - in
+     - 1 each
+     - clk_cfg
+     - register request and its direction (1 = write)
+   * - north
+     - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 32 each
+     - clk_cfg
+     - byte address and write data
+   * - north
+     - ``cfg_ack``
+     - out
+     - 1
+     - clk_cfg
+     - acknowledge
+   * - north
+     - ``cfg_rdata``, ``cfg_error``
+     - out
+     - 32, 1
+     - clk_cfg
+     - read data and error; all zeros while ``cfg_ack`` is low
+   * - north
+     - ``clk_cal``, ``clk_cfg``
+     - in
+     - 1 each
+     -
+     - 1228.8 MHz datapath clock, 200 MHz register clock, asynchronous to each other
+   * - north
+     - ``rst_cal_n``, ``rst_cfg_n``
+     - in
+     - 1 each
+     -
+     - active-low resets, asynchronous inputs, one per clock
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - both
+     - scan shift enable and eight chains; ``scan_en`` is 0 in functional operation
+
+All ports are sampled or driven by flops at the edge of the block, with no logic between the
+pin and the flop other than buffers.
+
+FFT stream
+----------
+
+A beat is a cycle of ``clk_cal`` with ``fft_valid`` high. It carries two subcarriers of one RF
+chain: subcarrier ``fft_index`` (even) on lane 0 and ``fft_index + 1`` on lane 1.
+The engine never stalls the stream.
+
+A burst is P pilot symbols (P = 1 to 8) of each of the four chains, sent symbol by symbol in
+this order: symbol 0 of chains 0, 1, 2 and 3, then symbol 1 of chains 0 to 3, and so on to
+symbol P - 1. One chain's symbol is 2,048 beats with ``fft_index`` 0, 2, 4 ... 4094 in
+ascending order. Cycles with ``fft_valid`` low may appear anywhere, between beats and between
+symbols.
+
+The stream is checked as follows.
+
+* An engine that is not armed ignores every beat.
+* An armed engine ignores beats until one arrives with chain 0, symbol 0 and index 0. That beat
+  starts the burst.
+* From then on, every beat must be exactly the next beat of the order above. A beat with another
+  chain, symbol or index (a missing, repeated or extra symbol, another chain inside a symbol, an
+  index out of order or odd) is a stream fault. The fault aborts the burst as an ``ABORT``
+  command does and sets ``STATUS.stream_fault``. The faulty beat itself is not used.
+* After the burst's last beat (chain 3, symbol P - 1, index 4094) the checker stops. Later beats
+  are ignored, without a fault, until the engine is armed again, while the drain, fit and
+  output of the burst finish.
+
+Beats of a chain whose subcarriers lie outside the eight subbands are checked for order but
+otherwise ignored.
+
+Output stream
+-------------
+
+``est_data`` carries one 64-bit record in each cycle in which ``est_valid`` is high. Bits 63:62
+give the record type. Reserved bits are zero.
+
+Estimate record, type ``01``, one per served element per subband, on the final symbol only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - ``01``
+   * - 61:60
+     - chain
+   * - 59:55
+     - element (0 to 31 within the chain)
+   * - 54:52
+     - subband (0 to 7)
+   * - 51:36
+     - phase, 16-bit fraction of a turn (rotator output)
+   * - 35:11
+     - magnitude, 25-bit unsigned (rotator output, gain included)
+   * - 10
+     - step: the unwrapped step into this subband exceeds ``STEP_LIMIT``
+   * - 9
+     - saturated: this element-subband sum saturated in some symbol
+   * - 8
+     - reference uncorrectable: some pilot of this element-subband met an uncorrectable reference word
+   * - 7:0
+     - zero
+
+Code record, type ``10``, one per served element per chain, after the chain's subband 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - ``10``
+   * - 61:60
+     - chain
+   * - 59:55
+     - element
+   * - 54:49
+     - true-time-delay code, 6-bit unsigned
+   * - 48:43
+     - phase code, 6-bit unsigned
+   * - 42
+     - fit invalid (determinant zero or below; both codes are zero)
+   * - 41
+     - step in any subband of the element
+   * - 40
+     - saturated in any subband
+   * - 39
+     - reference uncorrectable in any subband
+   * - 38:23
+     - slope ``b``, 16-bit two's complement (zero when the fit is invalid)
+   * - 22:0
+     - band-center intercept ``a``, 23-bit two's complement (zero when the fit is invalid)
+
+Order of records:
+
+* Estimate records of one subband leave in drain order: elements ``ELEM_BASE``,
+  ``ELEM_BASE + 1`` ... ``ELEM_BASE + CONTEXTS - 1`` (mod 32), at most one every two cycles.
+  Subbands of a chain leave in order 0 to 7, and chains in order 0 to 3.
+* Code records of one chain leave in the same element order, and chains in order 0 to 3.
+* Estimate records take priority. The relative order of estimate and code records is free, and
+  a testbench compares the two kinds as separate streams.
+
+Latency
+-------
+
+The first estimate record of a subband is on ``est_*`` exactly 30 cycles of ``clk_cal`` after
+the cycle in which the beat carrying that subband's last subcarrier is on ``fft_*``. That
+beat has ``fft_index = SB_FIRST + (s + 1) x SB_WIDTH - 2`` for subband s of the final symbol.
+The latency depends on nothing else: gaps after the beat do not move it, and it is the same for
+every P, subband, chain and setting. The value is frozen at RTL freeze, because the FFT and
+array-controller sequencers hard-code it.
+
+All code records of a burst are on ``est_*`` within 4,096 cycles of the burst's last beat.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``clk_cfg``.
+
+1. The master drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. It
+   holds all four stable until it sees ``cfg_ack`` high.
+2. The block executes the access once and raises ``cfg_ack``, with ``cfg_rdata`` and
+   ``cfg_error`` valid while ``cfg_ack`` is high.
+3. The master drops ``cfg_req``. The block then drops ``cfg_ack``.
+4. The master raises the next request only after it has seen ``cfg_ack`` low.
+
+Addresses are byte addresses of 32-bit words. An address with bits 1:0 not zero, or one that the
+map below does not list, completes with ``cfg_error`` high, read data zero and no effect.
+``cfg_error`` on any access means that nothing changed. A read of a write-only register returns
+zero without error. A write to a read-only register or window returns ``cfg_error``.
+
+An access takes some tens of ``clk_cal`` cycles end to end, most of it in the two
+synchronizers of each direction. It never waits for the stream.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4A43_01nn
+     - 31:16 0x4A43, 15:8 version 1, 7:0 ``CONTEXTS`` (nn)
+   * - 0x0004
+     - ``COMMAND``
+     - WO
+     -
+     - 0 ``ARM``, 1 ``ABORT``; write 1 to act
+   * - 0x0008
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000_0001
+     - 0 idle, 1 armed, 2 streaming; sticky: 8 stream fault, 9 arm refused,
+       10 reference corrected, 11 reference uncorrectable, 12 step, 13 saturated, 14 fit invalid
+   * - 0x000C
+     - ``BURSTS``
+     - RO
+     - 0
+     - 15:0 bursts completed since reset (wraps)
+   * - 0x0010
+     - ``PILOTS``
+     - RW
+     - 1
+     - 3:0 P
+   * - 0x0014
+     - ``SB_FIRST``
+     - RW
+     - 0
+     - 11:0 first subcarrier of subband 0
+   * - 0x0018
+     - ``SB_WIDTH``
+     - RW
+     - 512
+     - 9:0 subcarriers per subband
+   * - 0x001C
+     - ``ELEM_BASE``
+     - RW
+     - 0
+     - 4:0 first served element
+   * - 0x0020
+     - ``STEP_LIMIT``
+     - RW
+     - 0x2000
+     - 15:0 step limit, fraction of a turn
+   * - 0x0024
+     - ``WEIGHT_SHIFT``
+     - RW
+     - 8
+     - 3:0 right shift of the magnitude before it becomes the weight
+   * - 0x0028
+     - ``DELAY_SCALE``
+     - RW
+     - 0x1000
+     - 15:0 scale from slope to true-time-delay code
+   * - 0x0030
+     - ``FLIP_DATA``
+     - RW
+     - 0
+     - 31:0 data bits inverted on each reference write (error injection)
+   * - 0x0034
+     - ``FLIP_CHECK``
+     - RW
+     - 0
+     - 6:0 check bits inverted on each reference write (error injection)
+   * - 0x0038
+     - ``REF_CHECK``
+     - RO
+     - 0
+     - 6:0 stored check bits of the last reference-window read
+   * - 0x1_0000 + 4k
+     - ``REF[k]``
+     - RW, idle only
+     -
+     - reference of subcarrier k (0 to 4095): 15:0 I, 31:16 Q
+   * - 0x2_0000 + 8(256c + 32s + e) + 4h
+     - ``SUM[c][s][e]``
+     - RO, idle only
+     -
+     - half h (0 low, 1 high) of the sum-bank word of chain c, subband s, element e
+   * - 0x3_0000 + 8(128m + 32c + e) + 4h
+     - ``FIT[m][c][e]``
+     - RO, idle only
+     -
+     - half h of fit word m (0 to 2) of chain c, element e
+
+Unused bits of a register read as zero and ignore writes.
+
+Status bits 0 to 2 show the engine's state: ``idle`` means not armed, no burst in progress, and no
+drain, estimate, fit or output record pending. ``armed`` means waiting for the first beat, and
+``streaming`` means a burst has started and its last beat has not yet arrived. Writing 1 to a
+sticky bit clears it. When a sticky event and its clear meet in one cycle, the event wins and the
+bit stays set.
+
+A reference write stores ``wdata XOR FLIP_DATA`` as data and ``encode(wdata) XOR FLIP_CHECK``
+as check bits, so a test can place any error pattern. ``FLIP_DATA`` and ``FLIP_CHECK`` keep their
+values until written again. A reference read returns the stored data bits uncorrected, and
+latches the stored check bits in ``REF_CHECK``.
+
+Sum-bank and fit words are 64 bits, read as two halves by two accesses; each access reads the
+macro afresh. Their layouts are in the specification (:doc:`spec`, Memories).
+
+Commands and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PILOTS``, ``SB_FIRST``, ``SB_WIDTH``, ``ELEM_BASE``, ``STEP_LIMIT``, ``WEIGHT_SHIFT`` and
+``DELAY_SCALE`` may be written at any time. An arm copies them into the burst's own settings, so
+a write during a burst takes effect at the next one.
+
+``ARM`` is accepted only when the engine is idle and the settings are legal:
+
+* P from 1 to 8,
+* ``SB_WIDTH`` a multiple of 32 from 192 to 512,
+* ``SB_FIRST`` even and ``SB_FIRST + 8 x SB_WIDTH`` at most 4,096,
+* ``ELEM_BASE`` even.
+
+Otherwise the arm is refused: the access returns ``cfg_error``, ``STATUS.arm_refused`` is set
+and nothing else changes. ``DELAY_SCALE``, ``STEP_LIMIT`` and ``WEIGHT_SHIFT`` take any value.
+
+``ABORT`` is always accepted. It ends any burst at once: contexts, drains, the rotator, the fit
+and any record not yet on ``est_*`` are dropped, and the engine becomes idle. Sum-bank and fit
+words keep whatever was last written. A write with both ``ARM`` and ``ABORT`` set acts as an
+abort alone and returns no error.
+
+A burst is complete when its last code record has left. ``BURSTS`` then counts up and the engine
+becomes idle.
+
+Memory windows answer only while the engine is idle. At any other time an access to
+``REF``, ``SUM`` or ``FIT`` completes with ``cfg_error`` and changes nothing. Because the
+settings are copied at the arm and the windows are closed until the engine is idle again, no
+register access can meet the burst on a memory or a setting.
+
+Resets
+------
+
+Each reset is an asynchronous input that enters a two-flop synchronizer in its own clock
+domain. The logic behind the synchronizer resets synchronously, so each clock must run while its
+reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_cal_n``
+     - 8 cycles of ``clk_cal``
+     - every burst, status bit, setting and record in flight; the engine is idle afterwards
+   * - ``rst_cfg_n``
+     - 4 cycles of ``clk_cfg``
+     - the port half of the bridge: ``cfg_ack``, ``cfg_rdata`` and ``cfg_error`` are low
+
+The minimum covers the synchronizer's two stages and one cycle of synchronous reset, with
+margin. Neither reset clears the macros.
+
+``rst_cal_n`` alone
+   During the reset and until its synchronizer releases, beats are ignored and ``est_valid`` is
+   low. A register request made meanwhile waits and is served after the reset ends, exactly
+   once. A request that had already taken effect before the reset is not repeated: its
+   acknowledge is held through the reset by flops that the reset does not clear, and completes
+   normally.
+
+``rst_cfg_n`` alone
+   The port half drops its internal request and ``cfg_ack``. A request in flight then takes
+   effect once or not at all, and the master must issue it again if it needs it. After the
+   reset, the port accepts a new request once the internal acknowledge of the old one has fallen.
+   A request that is raised in the first cycle after the reset ends is served.
+
+Both together
+   Each behaves as above. After both have ended the engine is idle with reset settings, and the
+   first request is served once.
+
+Scan
+----
+
+``scan_en`` high shifts the eight chains from ``scan_in[k]`` to ``scan_out[k]`` on both clocks at up to
+100 MHz. While ``scan_en`` is high, every clock gate passes the clock. In functional operation
+``scan_en`` must be 0, and ``scan_out`` then has no defined value.
