@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by working concrete
+cases through it: normal operation, limits, errors and mode changes, and the budgets. The
+figures in the failing cases are hand estimates from the plan, the macro views and the slow
+Liberty. A second reading of the plan found R2-1 to R2-4. Every fix below is in the
+specification (:doc:`spec`, :doc:`interface`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 12 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``SB_FIRST`` = 464 with ``SB_WIDTH`` = 480 puts the end of subband 7 at 4303, beyond the
+       symbol. Subband 7 never flushes, the contexts leak into the next chain, and the burst never
+       ends.
+     - breaks function
+     - An arm checks ``SB_FIRST + 8 x SB_WIDTH <= 4096`` with the other ranges and is refused
+       with ``cfg_error`` and a status bit.
+     - bench ``registers`` (464/480 refused), ``bursts`` (0/512 accepted)
+   * - DR-2
+     - At P = 2 chain 1's symbol 0 is lost. Without an order rule its symbol 1 adds onto old
+       sums and wrong codes leave unflagged; a lost final symbol of chain 3 hangs the burst.
+     - breaks function
+     - Fixed symbol-major chain order, a burst starts only at chain 0, symbol 0, index 0, and
+       every beat out of order is a stream fault that aborts the burst.
+     - bench ``faults``
+   * - DR-3
+     - A write executes and its acknowledge is high for a cycle when ``rst_cal_n`` asserts. The
+       request is still high after the reset, so the write runs again.
+     - breaks function
+     - The ``clk_cfg`` half drops its internal request when the acknowledge arrives and holds
+       ``cfg_ack`` itself (see also R2-4).
+     - bench ``reset_cal``
+   * - DR-4
+     - A reset or abort in mid-subband leaves a gated context holding three pilots, since its
+       gate never opens during the reset. The next burst adds onto it.
+     - breaks function
+     - Each context has a valid flag in an ungated flop, cleared by every reset, abort and arm.
+     - bench ``contexts``, gate-level runs from random starts
+   * - DR-5
+     - Weight shift 0 makes the weight 25 bits, the five sums need 187 bits and do not fit the
+       192-bit fit word with the phase and codes.
+     - breaks function
+     - The weight saturates to 16 bits, giving sums of 19, 22, 24, 39 and 41 bits.
+     - bench ``stress`` (weight shift 0, full scale)
+   * - DR-6
+     - The kit's macro models OR a write into the old word, so a second burst's sums and a
+       reloaded reference come out wrong in RTL runs but not in gate-level ones.
+     - breaks function
+     - The project's own model of each macro, in which a write replaces the word, serves RTL and
+       gate-level runs alike.
+     - bench ``bursts`` (two bursts, table reloaded)
+   * - DR-7
+     - Two rotator iterations in one stage take about 876 ps in LVT at the slow corner against
+       788.8 ps.
+     - blocks setup
+     - One iteration a stage, 16 stages, latency 30 of 33.
+     - placed timing, worst rotator stage reported in the run records
+   * - DR-8
+     - Sum banks on both edges and three fit macros on one edge leave channels of about 5 um,
+       with no room for hold buffers at the pins.
+     - degrades margin
+     - Fit macros stacked against the north-east corner, two sum banks per edge with channels
+       of 20 um or more.
+     - first global route, overflow map
+   * - DR-9
+     - Two flop counts in the plan differ by 750 um2 of cell area, 2.5% of the core.
+     - minor
+     - One count, replaced by the first synthesis.
+     - first synthesis report
+   * - DR-10
+     - One shared sum adder 45 um from the banks needs about 810 ps.
+     - degrades margin
+     - A read register and saturating adder beside each bank.
+     - placed timing
+   * - DR-11
+     - At P = 1, a drain that skipped the bank read on symbol 0 would shorten the latency, and
+       a subband 0 that added to the fit word would leak old memory contents into the sums.
+     - breaks latency
+     - Two cycles an element on every symbol; symbol 0 and subband 0 write and ignore what
+       they read.
+     - bench ``bursts`` (latency at P = 1 and 2), gate-level runs from random memory
+   * - R2-1
+     - With ``SB_FIRST`` = 0, W = 192 and 0.4 turn a subband, element 0's pilots average 15.5
+       subcarriers below the subband's center and element 31's 15.5 above. The plan's fit puts
+       both at the center, so their intercepts differ by 0.065 turn, about four phase codes.
+       A model written from the plan has the same error.
+     - breaks function
+     - ``SB_WIDTH`` is a multiple of 32, and the fit subtracts ``b (2 o - 31) / W`` from the
+       intercept, with ``o = (e - SB_FIRST) mod 32``, in the model too.
+     - model unit test of the worked example; bench ``workload`` and ``stress`` against the
+       model
+   * - R2-2
+     - The FFT goes on streaming after the burst's last beat. Chain 0's next symbol would be an
+       extra symbol, a stream fault, and chain 3's codes would be lost.
+     - breaks function
+     - Order checking ends at the burst's last beat; later beats are ignored without a fault
+       until the next arm.
+     - bench ``faults``
+   * - R2-3
+     - An arm written while chain 3's fit still runs would change its delay scale, and one
+       written during the stream would clear the contexts of the current subband.
+     - breaks function
+     - An arm is refused unless the engine is idle, and idle (not armed, nothing pending) also
+       governs the memory windows.
+     - bench ``registers``
+   * - R2-4
+     - The ``clk_cal`` half raises an arm's acknowledge just after a ``clk_cfg`` edge and a
+       ``clk_cal`` reset clears it 2.4 ns later, before the port half sees it. The request is
+       still high after the reset, so the arm runs again.
+     - breaks function
+     - The ``clk_cal`` half's acknowledge and response flops are not reset. They are set as the
+       access takes effect and cleared only when the synchronized request is low.
+     - bench ``reset_cal`` (cal reset in each cycle of a transfer)
