@@ -348,7 +348,8 @@ Unused bits of a register read as zero and ignore writes.
 Status bits 0 to 2 show the engine's state: ``idle`` means not armed, no burst in progress, and no
 drain, estimate, fit or output record pending. ``armed`` means waiting for the first beat, and
 ``streaming`` means a burst has started and its last beat has not yet arrived. Writing 1 to a
-sticky bit clears it. When a sticky event and its clear meet in one cycle, the event wins and the
+sticky bit clears it. Bit 12 is set by any estimate record whose step bit is set, bit 13 by
+any sum-bank add that clamps, and bit 14 by any invalid fit. When a sticky event and its clear meet in one cycle, the event wins and the
 bit stays set.
 
 A reference write stores ``wdata XOR FLIP_DATA`` as data and ``encode(wdata) XOR FLIP_CHECK``

@@ -209,7 +209,7 @@ signed, in units of 2^-16 turn). For the estimate of subband s with phase p:
    s > 0:  d = sext16((p - u_prev) mod 2^16)  u = u_prev + d
            step = |d| > STEP_LIMIT            (|d| up to 32768, unsigned compare)
 
-``|u|`` stays below 2^18, so 20 bits never wrap. The step bit goes into the estimate record and,
+``|u|`` is at most 2^18, so 20 bits never wrap. The step bit goes into the estimate record and,
 ORed over the subbands, into the code record.
 
 The weight is the magnitude after the weight shift, saturated to 16 bits:
@@ -238,8 +238,8 @@ adds into the element's five sums:
      - 41 signed
      - 7 x 8 x 65535 x 2^18
 
-Subband 0 writes the sums, the phase and the flags fresh and ignores what it reads, so earlier
-contents of the fit words never leak into a burst.
+Subband 0 writes the sums, the phase and the flags fresh, writes the codes and the fit-invalid bit
+as zero, and ignores what it reads, so earlier contents of the fit words never leak into a burst.
 
 Fit
 ---
