@@ -417,7 +417,10 @@ set in the cycle in which the access takes effect and cleared only when the sync
 is low. A ``clk_cal`` reset between an access and the port's view of its acknowledge therefore
 neither repeats the access nor loses its response. Every write takes effect in the one cycle that
 sets the acknowledge, so an access that the reset interrupts before that cycle has not taken
-effect and simply runs after the reset.
+effect and simply runs after the reset. The one exception is a reference-window write, which
+reaches the macro two cycles before its acknowledge: a ``clk_cal`` reset in those two cycles makes
+the write run again after the reset, with ``FLIP_DATA`` and ``FLIP_CHECK`` back at zero, so the
+word ends up as the unflipped write would leave it.
 
 Each reset enters its own ``cal_sync``, and all other logic resets synchronously, so scan needs
 no reset bypass and no flop has an asynchronous reset. Every crossing is bounded in the

@@ -1,0 +1,27 @@
+`default_nettype none
+
+// Simulation model of the fakeram7_2048x39 macro: a write replaces the word and
+// returns the old one, and rd_out holds while ce_in is low.
+module fakeram7_2048x39 (
+    output reg  [38:0] rd_out,
+    input  wire [10:0] addr_in,
+    input  wire        we_in,
+    input  wire [38:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [38:0] memory [0:2047];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
