@@ -60,11 +60,12 @@ Each lane multiplies its sample ``(I, Q)`` by the reference ``(RI, RQ)`` of its 
 
    re = I x RI - Q x RQ
    im = I x RQ + Q x RI
-   PI = floor((re + 2^13) / 2^14)        rounded half up to 18 bits
-   PQ = floor((im + 2^13) / 2^14)
+   PI = sat18(floor((re + 2^13) / 2^14))        rounded half up to 18 bits
+   PQ = sat18(floor((im + 2^13) / 2^14))
 
-``re`` and ``im`` lie within +-(2^31 - 2^15), so ``PI`` and ``PQ`` lie within +-131070 and
-always fit 18 bits. No saturation is needed.
+``sat18`` clamps to -131072 .. 131071. ``re`` lies within +-(2^31 - 2^15), so ``PI`` never
+clamps. ``im`` can reach 2^31 in one case only, I = Q = RI = RQ = -32768, where ``PQ`` would be
+131072 and is clamped to 131071.
 
 Reference words and SECDED
 --------------------------

@@ -137,7 +137,12 @@ def reference_word(wdata, flip_data=0, flip_check=0):
 def despread(i, q, ri, rq):
     real = i * ri - q * rq
     imag = i * rq + q * ri
-    return (real + (1 << 13)) >> 14, (imag + (1 << 13)) >> 14
+    return clamp18((real + (1 << 13)) >> 14), clamp18((imag + (1 << 13)) >> 14)
+
+
+def clamp18(value):
+    # only I = Q = RI = RQ = -32768 reaches it, with imag = 2^31
+    return max(-(1 << 17), min((1 << 17) - 1, value))
 
 
 # Settings and arm check

@@ -93,6 +93,7 @@ class DespreadTest(unittest.TestCase):
     def test_full_scale_bound(self):
         self.assertEqual(model.despread(-32768, -32768, -32768, 32767), (131070, 2))
         self.assertEqual(model.despread(32767, 32767, -32768, 32767), (-131066, -2))
+        self.assertEqual(model.despread(-32768, -32768, -32768, -32768), (0, 131071))
 
 
 class SumBankTest(unittest.TestCase):
