@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS ?= 8
 FLOW_DIR ?= build/flow
 REPORT_DIR ?= $(FLOW_DIR)/reports
@@ -64,4 +65,49 @@ $(FLOW_DIR)/04_place.key: $(FLOW_DIR)/03_pdn.key FORCE
 $(FLOW_DIR)/04_place.odb: $(FLOW_DIR)/04_place.key | $(FLOW_DIR)/03_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/04_place.log; exit $${PIPESTATUS[0]}
 
+$(FLOW_DIR)/05_cts.key: $(FLOW_DIR)/04_place.key FORCE
+	$(call stage_key,$(COMMON) flow/scan.tcl flow/cts.tcl,,$<)
+
+$(FLOW_DIR)/05_cts.odb: $(FLOW_DIR)/05_cts.key | $(FLOW_DIR)/04_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/05_cts.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/06_route.key: $(FLOW_DIR)/05_cts.key FORCE
+	$(call stage_key,$(COMMON) flow/route.tcl,,$<)
+
+$(FLOW_DIR)/06_route.odb: $(FLOW_DIR)/06_route.key | $(FLOW_DIR)/05_cts.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/06_route.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/07_final.key: $(FLOW_DIR)/06_route.key FORCE
+	$(call stage_key,$(COMMON) flow/finish.tcl,,$<)
+
+$(FLOW_DIR)/07_final.odb: $(FLOW_DIR)/07_final.key | $(FLOW_DIR)/06_route.odb
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/07_final.log; exit $${PIPESTATUS[0]}
+
+# GDS, streamed by KLayout with the platform's layer map and the kit's cell layouts
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(ASAP7)/lef/fakeram7_2048x39.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_128x64.lef
+CELL_GDS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/klayout.lyt:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--reference-dir $(FLOW_DIR)
+
+# The SRAMs have no layout in the kit, so their cells stay empty in the stream.
+$(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=jiangxi_cal -rd in_def=$(FLOW_DIR)/07_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/08_gds.log; exit $${PIPESTATUS[0]}
+
+.PHONY: final gds
+final: $(FLOW_DIR)/07_final.odb
+gds: $(FLOW_DIR)/jiangxi_cal.gds
+
 FORCE:
+
+# checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -69,7 +69,11 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/cal_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

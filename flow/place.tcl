@@ -21,9 +21,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 set lengths [scan_stitch 8 DLLx1_ASAP7_75t_L $report_dir/scan_chains.txt]
 puts "place: scan chains of $lengths flops"
 
+# scan_en is held by case analysis in the functional SDC, which hides its 9,400
+# loads from buffering and repair, so the case is lifted while the net is buffered.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+read_constraints
 
 detailed_placement
 estimate_parasitics -placement

@@ -443,7 +443,12 @@ def generate(names):
 
 
 def main():
-    names = sys.argv[1:] or list(CASE_BUILDERS)
+    global CASES
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--out"] and len(arguments) > 1:
+        CASES = Path(arguments[1])
+        arguments = arguments[2:]
+    names = arguments or list(CASE_BUILDERS)
     unknown = [name for name in names if name not in CASE_BUILDERS]
     if unknown:
         sys.exit(f"unknown case: {' '.join(unknown)}")

@@ -1,0 +1,46 @@
+# Routing: global route with repair on its parasitics, then detailed route on M2 to M7
+source [file dirname [info script]]/setup.tcl
+
+load_views
+read_db $flow_dir/05_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_flow_dont_use
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# M8 and M9 belong to the chip's grid, so nothing routes above M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# M2 and M3 carry the cells' pin access, so they keep more room than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: after global route, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
+# repair on the global routes, then route the changed nets again
+repair_design
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+set handle [open $report_dir/groute_summary.txt w]
+puts $handle "setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $handle "hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+puts $handle [report_vt_mix]
+close $handle
+puts [read [set handle [open $report_dir/groute_summary.txt]]][close $handle]
+save_stage 06_groute
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $report_dir/droute_violations.rpt -droute_end_iter 64 -verbose 1
+save_stage 06_route

@@ -1,0 +1,43 @@
+#!/bin/bash
+# The checks that run on every landing. Each step runs even when an earlier one
+# failed, and the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAILED"
+    fi
+}
+
+# the model against the worked examples of the specification
+step model python3 -m unittest model/test_cal_model.py
+
+# the committed cases are what the generator writes
+regenerated=build/ci/cases
+step cases bash -c "rm -rf $regenerated && python3 tests/gen_cases.py --out $regenerated >/dev/null && diff -r -q -x README.rst tests/cases $regenerated"
+
+# sources, bench and mutants
+step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function
+
+# the flow through global placement, then its placed database
+step place make place THREADS="$THREADS"
+step floorplan env CHECK_DB=build/flow/04_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+step early signoff run signoff/jiangxi_cal.toml --early build/flow/04_place.odb --out build/signoff/ci-early
+
+echo "ci: failed steps:${failures:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
