@@ -63,9 +63,21 @@
       "tb/jiangxi_cal_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=bursts",
+      "+test=stress",
+      "+test=registers",
+      "+test=faults",
+      "+test=reset_cal",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=contexts"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cal_model.py",

@@ -53,9 +53,14 @@ set_output_delay {*}$cfg_clock -max 2250 [get_ports {cfg_ack cfg_rdata* cfg_erro
 set_output_delay {*}$cfg_clock -min 0 [get_ports {cfg_ack cfg_rdata* cfg_error}]
 
 # scan ports, idle in this mode but still timed into the scan inputs
+# Chain 7 opens with the clk_cfg registers, so its scan input counts from clk_cfg
+# and the others from clk_cal, and no scan input crosses between the clocks.
 set scan_clock [at_mean_arrival clk_cal]
-set_input_delay {*}$scan_clock -max 400 [get_ports scan_in*]
-set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan_clock -max 200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$scan_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_cfg_clock [at_mean_arrival clk_cfg]
+set_input_delay {*}$scan_cfg_clock -max 200 [get_ports {scan_in[7]}]
+set_input_delay {*}$scan_cfg_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$scan_clock -max 400 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 

@@ -1,5 +1,6 @@
 # Clock tree: SRAM clocks hung on the register tree, then repair at SS and FF
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
 
 load_views
 read_db $flow_dir/04_place.odb
@@ -42,7 +43,7 @@ foreach {pin root} $macro_clocks {
         if {$leaf eq "NULL"} continue
         lassign [$inst getLocation] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $best_distance && [scan_domain $clock_pin] eq [lindex [[$root getBTerms] 0] getName]} {
+        if {$distance < $best_distance && [scan_domain $clock_pin] eq [[lindex [$root getBTerms] 0] getName]} {
             set best $leaf
             set best_distance $distance
         }

@@ -41,6 +41,5 @@ close $handle
 puts [read [set handle [open $report_dir/groute_summary.txt]]][close $handle]
 save_stage 06_groute
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $report_dir/droute_violations.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/droute_violations.rpt -droute_end_iter 64 -verbose 1
 save_stage 06_route

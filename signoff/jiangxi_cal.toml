@@ -16,8 +16,8 @@ name = "shift"
 sdc = ["constraints/jiangxi_cal_shift.sdc"]
 
 # Shift mode keeps the functional budgets on the functional ports. The scan ports
-# get 2 ns each way at the shift rate and 400 ps in the functional mode, where
-# they are idle but still reach the scan inputs.
+# get 2 ns each way at the shift rate, and 200 ps in and 400 ps out in the
+# functional mode, where they are idle but still reach the scan inputs.
 [[timing.port]]
 name = "fft_*"
 modes = ["shift"]
@@ -43,7 +43,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.4]
 
 # SRAMs from the kit, with the project's own models
