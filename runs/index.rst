@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
+own estimate at the stage reached, not from sign-off extraction. Area is standard-cell area with
+the macros, as the flow reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`r01_synthesis_recipe` (default ABC script)
+     - 5b58fd5
+     - synthesis
+     - -148.5
+     - -66,669
+     - not run
+     - not run
+     - not run
+     - 6,694 cells
+   * - :doc:`r01_synthesis_recipe` (``&nf`` at 600 ps)
+     - 5b58fd5
+     - synthesis
+     - +62.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,896 cells
+   * - :doc:`r02_first_placement`
+     - 9af2f38
+     - placement
+     - -0.3
+     - -0.3
+     - -10.7 (before the tree)
+     - not run
+     - not run
+     - 18,458 (56%)
+   * - :doc:`r03_clock_tree_and_global_route`
+     - 0ec865c
+     - global route
+     - -100.5
+     - -100.5
+     - +10.1
+     - 0
+     - not run
+     - see record
+   * - :doc:`r04_reference_pin_access`
+     - 0ec865c
+     - detailed route, stopped in pin access
+     - as R03
+     - as R03
+     - as R03
+     - 0
+     - 2 pins without access
+     - as R03
