@@ -136,6 +136,26 @@ class FitTest(unittest.TestCase):
         self.assertEqual(model.comb_offset(13107, 0, settings), -2116)
         self.assertEqual(model.comb_offset(13107, 31, settings), 2116)
 
+    def test_comb_offset_gives_equal_phase_codes(self):
+        # Two elements on one phase line, 0.4 turn a subband and 0.1 turn at band center:
+        # without the correction their phase codes would lie about four apart.
+        settings = model.Settings(pilots=1, sb_first=0, sb_width=192, elem_base=0)
+        center = 4 * 192 - 0.5
+        codes = {}
+        uncorrected = {}
+        for element in (0, 31):
+            state = None
+            for subband in range(8):
+                mean_pilot = subband * 192 + element + 80
+                turns = 0.1 + 0.4 / 192 * (mean_pilot - center)
+                state = model.add_estimate(state, subband, round(65536 * turns), 1000, False, False, False)
+            result = model.fit_element(state, 0, element, settings)
+            codes[element] = result.phase_code
+            uncorrected[element] = model.phase_code(model.fit_line(state)[1])
+        self.assertEqual(codes[0], round(0.1 * 64))
+        self.assertEqual(codes[31], codes[0])
+        self.assertGreaterEqual(abs(uncorrected[31] - uncorrected[0]), 3)
+
     def test_exact_line(self):
         # Equal weights on u = 300 x - 1000 give back the slope and the intercept exactly
         state = None
