@@ -6,13 +6,17 @@ module jiangxi_cal_tb;
   // Interface figures
   localparam int LATENCY = 30;
   localparam int CODE_WINDOW = 4096;
-  localparam logic [31:0] ID_VALUE = 32'h4A43_0120;
+
+  // The cases are written for the planned size, so ID must report it
+  localparam int CONTEXTS = 32;
+  localparam logic [31:0] ID_VALUE = 32'h4A43_0100 | CONTEXTS;
   localparam real CFG_PERIOD = 5.0;
   localparam int CAL_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 4;
 
-  // Stream faults and resets act through a register and a two-flop synchronizer, so a record
-  // may still leave in the first three cycles. From the fourth on, est_valid must be low.
+  // A reset passes a two-flop synchronizer and a stream fault the ingress register and order
+  // check, so a record may still leave in the first three cycles after either. From the
+  // fourth on, est_valid must be low.
   localparam int CLEAR_GRACE = 4;
 
   // Register map
@@ -374,6 +378,9 @@ module jiangxi_cal_tb;
   logic [31:0] agent_rdata = '0;
   logic agent_error = 1'b0;
   int agent_outcome = 0;
+  int agent_check = 0;
+  logic [31:0] agent_expected = '0;
+  string agent_label = "";
   int agent_posted = 0;
   int agent_finished = 0;
 
@@ -443,67 +450,80 @@ module jiangxi_cal_tb;
     end
   endtask
 
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_OK = 1;
+  localparam int CHECK_ERROR = 2;
+  localparam int CHECK_DATA = 3;
+
+  task automatic check_response();
+    string access;
+    access = $sformatf("%s of %h%s%s", agent_write ? "write" : "read", agent_address,
+                       agent_label == "" ? "" : ", ", agent_label);
+    if (agent_outcome != ACCESS_DONE || agent_check == CHECK_NONE) return;
+    if (agent_write && agent_rdata != 32'd0) fail($sformatf("%s returned read data %h", access, agent_rdata));
+    case (agent_check)
+      CHECK_OK: if (agent_error) fail($sformatf("%s gave cfg_error", access));
+      CHECK_ERROR: if (!agent_error || agent_rdata != 32'd0)
+        fail($sformatf("%s gave data %h and cfg_error %b, expected an error", access, agent_rdata, agent_error));
+      default: if (agent_error || agent_rdata !== agent_expected)
+        fail($sformatf("%s gave %h and cfg_error %b, expected %h", access, agent_rdata, agent_error, agent_expected));
+    endcase
+  endtask
+
   initial begin
     forever begin
       wait (agent_posted != agent_finished);
       master_transfer();
+      check_response();
       agent_finished = agent_finished + 1;
     end
   end
 
-  task automatic cfg_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error, output int outcome);
+  task automatic post_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
+                             input int check, input logic [31:0] expected, input string label);
     agent_write = write;
     agent_address = address;
     agent_wdata = wdata;
+    agent_check = check;
+    agent_expected = expected;
+    agent_label = label;
     agent_posted = agent_posted + 1;
     wait (agent_finished == agent_posted);
+  endtask
+
+  task automatic cfg_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output int outcome);
+    post_access(write, address, wdata, CHECK_NONE, '0, "");
     rdata = agent_rdata;
     error = agent_error;
     outcome = agent_outcome;
   endtask
 
   task automatic write_expect(input logic [31:0] address, input logic [31:0] data, input logic expect_error);
-    logic [31:0] rdata;
-    logic error;
-    int outcome;
-    cfg_access(1'b1, address, data, rdata, error, outcome);
-    if (outcome == ACCESS_DONE && error !== expect_error)
-      fail($sformatf("write of %h to %h gave cfg_error %b", data, address, error));
-    if (outcome == ACCESS_DONE && rdata != 32'd0)
-      fail($sformatf("write to %h returned read data %h", address, rdata));
+    post_access(1'b1, address, data, expect_error ? CHECK_ERROR : CHECK_OK, '0, "");
   endtask
 
   task automatic write_register(input logic [31:0] address, input logic [31:0] data);
-    write_expect(address, data, 1'b0);
+    post_access(1'b1, address, data, CHECK_OK, '0, "");
   endtask
 
   task automatic read_register(input logic [31:0] address, output logic [31:0] data);
-    logic error;
-    int outcome;
-    cfg_access(1'b0, address, 32'd0, data, error, outcome);
-    if (outcome == ACCESS_DONE && error) fail($sformatf("read of %h gave cfg_error", address));
+    post_access(1'b0, address, '0, CHECK_OK, '0, "");
+    data = agent_rdata;
   endtask
 
   task automatic read_expect(input logic [31:0] address, input logic [31:0] expected, input string label);
-    logic [31:0] data;
-    read_register(address, data);
-    if (data !== expected) fail($sformatf("%s: read %h, expected %h", label, data, expected));
+    post_access(1'b0, address, '0, CHECK_DATA, expected, label);
+  endtask
+
+  task automatic read_refused(input logic [31:0] address);
+    post_access(1'b0, address, '0, CHECK_ERROR, '0, "");
   endtask
 
   task automatic read_status_expect(input logic [31:0] expected, input logic [31:0] allowed, input string label);
     logic [31:0] data;
     read_register(ADDR_STATUS, data);
     if ((data & ~allowed) !== expected) fail($sformatf("%s: STATUS %h, expected %h with %h allowed", label, data, expected, allowed));
-  endtask
-
-  task automatic read_refused(input logic [31:0] address);
-    logic [31:0] data;
-    logic error;
-    int outcome;
-    cfg_access(1'b0, address, 32'd0, data, error, outcome);
-    if (outcome == ACCESS_DONE && (!error || data != 32'd0))
-      fail($sformatf("read of %h gave data %h and cfg_error %b, expected an error", address, data, error));
   endtask
 
   task automatic clear_sticky();
@@ -711,7 +731,7 @@ module jiangxi_cal_tb;
     read_expect(ADDR_BURSTS, bursts_done & 16'hFFFF, "BURSTS");
     clear_sticky();
     read_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after clearing");
-    note($sformatf("%s: %0d estimates and %0d code records match, codes %0d cycles after the last beat",
+    note($sformatf("%s: %0d estimates and %0d code records match, last code record %0d cycles after the last beat",
                    label, est_seen, code_seen, code_cycles));
   endtask
 
@@ -731,6 +751,11 @@ module jiangxi_cal_tb;
     word = {high, low};
   endtask
 
+  // Rows of elements that the burst does not serve are zero in the case files.
+  function automatic logic served(input int element);
+    return ((element - case_elem_base) & 31) < CONTEXTS;
+  endfunction
+
   task automatic check_memories(input int samples);
     logic [63:0] word;
     int row;
@@ -738,13 +763,13 @@ module jiangxi_cal_tb;
     compared = 0;
     for (int k = 0; k < samples; k++) begin
       row = $urandom_range(1023, 0);
-      if (sum_expect[row] != 64'd0) begin
+      if (served(row % 32)) begin
         read_window_word(SUM_BASE + 8 * row, word);
         if (word !== sum_expect[row]) fail($sformatf("SUM row %0d is %h, model %h", row, word, sum_expect[row]));
         compared = compared + 1;
       end
       row = $urandom_range(383, 0);
-      if (fit_expect[row] != 64'd0) begin
+      if (served(row % 32)) begin
         read_window_word(FIT_BASE + 8 * row, word);
         if (word !== fit_expect[row]) fail($sformatf("FIT row %0d is %h, model %h", row, word, fit_expect[row]));
         compared = compared + 1;
@@ -867,7 +892,7 @@ module jiangxi_cal_tb;
     bursts_done = bursts_done + 1;
     read_expect(ADDR_BURSTS, bursts_done & 16'hFFFF, {label, " BURSTS"});
     clear_sticky();
-    note($sformatf("%s: %0d estimates and %0d code records, codes %0d cycles after the last beat",
+    note($sformatf("%s: %0d estimates and %0d code records, last code record %0d cycles after the last beat",
                    label, est_seen, code_seen, code_cycles));
   endtask
 
@@ -1582,23 +1607,40 @@ module jiangxi_cal_tb;
   endtask
 
   // Main sequence
+
+  // Icarus does not compare strings in a case statement.
+  function automatic int number_of_test(input string name);
+    if (name == "workload") return 0;
+    if (name == "bursts") return 1;
+    if (name == "stress") return 2;
+    if (name == "registers") return 3;
+    if (name == "faults") return 4;
+    if (name == "reset_cal") return 5;
+    if (name == "reset_cfg") return 6;
+    if (name == "reset_both") return 7;
+    if (name == "contexts") return 8;
+    return -1;
+  endfunction
+
   initial begin
     real half_period;
     int cfg_phase_tenths;
+    int test_number;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("period_ns=%f", cal_period));
-    case (test_name)
-      "workload": begin seed = 11; cfg_phase_tenths = 3; watchdog_cycles = 600000; end
-      "bursts": begin seed = 12; cfg_phase_tenths = 17; watchdog_cycles = 900000; end
-      "stress": begin seed = 13; cfg_phase_tenths = 29; watchdog_cycles = 600000; end
-      "registers": begin seed = 14; cfg_phase_tenths = 41; watchdog_cycles = 400000; end
-      "faults": begin seed = 15; cfg_phase_tenths = 8; watchdog_cycles = 600000; end
-      "reset_cal": begin seed = 16; cfg_phase_tenths = 22; watchdog_cycles = 500000; end
-      "reset_cfg": begin seed = 17; cfg_phase_tenths = 36; watchdog_cycles = 500000; end
-      "reset_both": begin seed = 18; cfg_phase_tenths = 47; watchdog_cycles = 500000; end
-      "contexts": begin seed = 19; cfg_phase_tenths = 13; watchdog_cycles = 600000; end
+    test_number = number_of_test(test_name);
+    case (test_number)
+      0: begin seed = 11; cfg_phase_tenths = 3; watchdog_cycles = 600000; end
+      1: begin seed = 12; cfg_phase_tenths = 17; watchdog_cycles = 900000; end
+      2: begin seed = 13; cfg_phase_tenths = 29; watchdog_cycles = 600000; end
+      3: begin seed = 14; cfg_phase_tenths = 41; watchdog_cycles = 400000; end
+      4: begin seed = 15; cfg_phase_tenths = 8; watchdog_cycles = 600000; end
+      5: begin seed = 16; cfg_phase_tenths = 22; watchdog_cycles = 500000; end
+      6: begin seed = 17; cfg_phase_tenths = 36; watchdog_cycles = 500000; end
+      7: begin seed = 18; cfg_phase_tenths = 47; watchdog_cycles = 500000; end
+      8: begin seed = 19; cfg_phase_tenths = 13; watchdog_cycles = 600000; end
       default: begin
         $display("BENCH FAIL unknown test '%s'", test_name);
         $finish;
@@ -1628,16 +1670,16 @@ module jiangxi_cal_tb;
     cfg_checks_on = 1'b1;
     note($sformatf("clk_cal %0.4f ns, clk_cfg phase %0.1f ns, seed %0d", cal_period, cfg_phase, seed));
 
-    case (test_name)
-      "workload": test_workload();
-      "bursts": test_bursts();
-      "stress": test_stress();
-      "registers": test_registers();
-      "faults": test_faults();
-      "reset_cal": test_reset_cal();
-      "reset_cfg": test_reset_cfg();
-      "reset_both": test_reset_both();
-      "contexts": test_contexts();
+    case (test_number)
+      0: test_workload();
+      1: test_bursts();
+      2: test_stress();
+      3: test_registers();
+      4: test_faults();
+      5: test_reset_cal();
+      6: test_reset_cfg();
+      7: test_reset_both();
+      8: test_contexts();
       default: ;
     endcase
 
