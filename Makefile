@@ -23,7 +23,8 @@ export SYNTH_RTL = $(RTL)
 export SYNTH_NETLIST = $(FLOW_DIR)/synth.v
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-COMMON = flow/libraries.tcl flow/setup.tcl $(SDC_FUNC)
+COMMON = flow/libraries.tcl flow/setup.tcl
+TIMED = $(COMMON) $(SDC_FUNC)
 
 # A stage reruns when the hash of its inputs, settings and the stage before it
 # changes. The key file is rewritten only then, so make sees a newer prerequisite.
@@ -33,7 +34,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place cts route clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route FORCE
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/02_floorplan.odb
 pdn: $(FLOW_DIR)/03_pdn.odb
@@ -60,25 +61,25 @@ $(FLOW_DIR)/03_pdn.odb: $(FLOW_DIR)/03_pdn.key | $(FLOW_DIR)/02_floorplan.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/03_pdn.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/04_place.key: $(FLOW_DIR)/03_pdn.key FORCE
-	$(call stage_key,$(COMMON) $(SDC_SHIFT) flow/scan.tcl flow/pins.tcl flow/place.tcl,$(PLACE_DENSITY),$<)
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/scan.tcl flow/pins.tcl flow/place.tcl,$(PLACE_DENSITY),$<)
 
 $(FLOW_DIR)/04_place.odb: $(FLOW_DIR)/04_place.key | $(FLOW_DIR)/03_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/04_place.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/05_cts.key: $(FLOW_DIR)/04_place.key FORCE
-	$(call stage_key,$(COMMON) flow/scan.tcl flow/cts.tcl,,$<)
+	$(call stage_key,$(TIMED) flow/scan.tcl flow/cts.tcl,,$<)
 
 $(FLOW_DIR)/05_cts.odb: $(FLOW_DIR)/05_cts.key | $(FLOW_DIR)/04_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/05_cts.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/06_route.key: $(FLOW_DIR)/05_cts.key FORCE
-	$(call stage_key,$(COMMON) flow/route.tcl,,$<)
+	$(call stage_key,$(TIMED) flow/route.tcl,,$<)
 
 $(FLOW_DIR)/06_route.odb: $(FLOW_DIR)/06_route.key | $(FLOW_DIR)/05_cts.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/06_route.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/07_final.key: $(FLOW_DIR)/06_route.key FORCE
-	$(call stage_key,$(COMMON) flow/finish.tcl,,$<)
+	$(call stage_key,$(TIMED) flow/finish.tcl,,$<)
 
 $(FLOW_DIR)/07_final.odb: $(FLOW_DIR)/07_final.key | $(FLOW_DIR)/06_route.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/07_final.log; exit $${PIPESTATUS[0]}
@@ -104,6 +105,22 @@ $(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
 .PHONY: final gds
 final: $(FLOW_DIR)/07_final.odb
 gds: $(FLOW_DIR)/jiangxi_cal.gds
+
+# checks and pictures of a stage's database
+CHECK_DB ?= $(FLOW_DIR)/04_place.odb
+.PHONY: check-floorplan pin-access early image
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|     |check_floorplan)'; exit $${PIPESTATUS[0]}
+
+pin-access: $(FLOW_DIR)/04_place.odb
+	PIN_ACCESS_DB=$< REPORT_DIR=$(REPORT_DIR) $(OPENROAD) flow/pin_access.tcl 2>&1 | tee $(LOG_DIR)/pin_access.log; exit $${PIPESTATUS[0]}
+
+early: $(FLOW_DIR)/04_place.odb
+	signoff run signoff/jiangxi_cal.toml --early $<
+
+image: $(CHECK_DB)
+	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/layout.boxes openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/layout.boxes $(REPORT_DIR)/$(basename $(notdir $<)).png
 
 FORCE:
 

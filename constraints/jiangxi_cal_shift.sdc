@@ -35,9 +35,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 source /opt/signoff/sdc.tcl
 
 # scan ports
+# chain 7 opens with the clk_cfg registers
 set scan_clock [at_mean_arrival clk_cal]
-set_input_delay {*}$scan_clock -max 2000 [get_ports scan_in*]
-set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan_clock -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$scan_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_cfg_clock [at_mean_arrival clk_cfg]
+set_input_delay {*}$scan_cfg_clock -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$scan_cfg_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$scan_clock -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 

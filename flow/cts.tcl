@@ -10,9 +10,6 @@ set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The kit estimates clock wires at 51 ohm/um; the tree is routed on M5, which has 19.
-set_wire_rc -clock -layer M5
-
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well ahead
 # of the flops, so their clock pins are taken off and hung on the register tree.
 set block [ord::get_db_block]
@@ -26,7 +23,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
     -apply_ndr none
 
 # each SRAM clock joins the leaf net of the nearest register on its own clock

@@ -6,7 +6,6 @@ source [file dirname [info script]]/pins.tcl
 load_views
 read_verilog $::env(SYNTH_NETLIST)
 link_design jiangxi_cal
-read_constraints
 set_flow_dont_use
 
 # ABC's buffers are left to repair

@@ -25,6 +25,9 @@ proc read_constraints {} {
     global platform_dir
     read_sdc $::env(SDC_FUNC)
     source $platform_dir/setRC.tcl
+
+    # The kit estimates clock wires at 51 ohm/um; the tree is routed on M5, which has 19.
+    set_wire_rc -clock -layer M5
 }
 
 # cells that no repair may choose
