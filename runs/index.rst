@@ -62,3 +62,12 @@ the macros, as the flow reports it.
      - 0
      - 2 pins without access
      - as R03
+   * - :doc:`r05_clock_tree_wire_estimate` (run 3)
+     - 69b32bd
+     - clock tree
+     - -10.6
+     - -14.3
+     - +9.4
+     - 0 (global route probe)
+     - not run
+     - 53,125 cells

@@ -29,6 +29,10 @@ Tried, each with ``pin_access`` on the floorplan database of the south reference
    * - via in pin allowed on M4 to M5, M3 to M4, M3 to M5, and via access on M5 or M6
      - no access point
 
+With a scratch copy of the macro's LEF (not used by the flow), cutting back the obstruction
+alone or the end of the macro's own VSS stripe alone gave ``rd_out[0]`` no access either;
+cutting back both gave it access, and ``rd_out[1]`` then lost its own.
+
 This blocks routing, GDS and everything in sign-off that needs them. The plan asked for the
 rotated references' pin access to be proved at the first floorplan; it was not proved, and this
 run shows that it fails for one pin of each. The next step is to find which design rule rejects

@@ -30,8 +30,8 @@ routed database, GDS or full sign-off run yet. What is closed and what is open:
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, 0ec865c | met, three survivors listed below |
 | placed cells | about 52,000, ceiling 104,000 | 47,679 after placement, 54,800 after the tree and global route | R02, R03 | met |
 | outline | 2.5:1 at 54% starting utilization | 291.60 x 116.64 um, 54.9% at the floorplan | R02 | met |
-| setup at SS, 0.63 V, 100 C, `func` | 0 ps at sign-off | -0.3 ps placed; -100.5 ps after global route on one scan path (R03) | R02, R03 | open: no extracted timing yet |
-| hold at SS and FF | 0 ps | +10.1 ps at FF after global route | R03 | open: no extracted timing yet |
+| setup at SS, 0.63 V, 100 C, `func` | 0 ps at sign-off | -0.3 ps placed (R02); -10.6 ps after the tree (R05) | R02, R05 | open: no extracted timing yet |
+| hold at SS and FF | 0 ps | +9.4 ps at FF after the tree's repair (R05), +10.1 ps after global route (R03) | R03, R05 | open: no extracted timing yet |
 | SLVT share | at most 32% of cells | 1.0% after global route | R03 | met at global route |
 | fanout | at most 24 | no violation at placement | R02 | met at placement |
 | routing layers | M1 to M7, nothing on M8 or M9 | flow settings and the placed database | `scripts/check_floorplan.tcl`, R02 | met so far |
@@ -51,7 +51,9 @@ Known weaknesses:
   (`rtl/cal_cfg_port.v`), and the target's completion left enabled during the cal reset
   (`rtl/cal_cfg_target.v`). No test yet tells them apart from the design.
 - The clock pin drives the first tree buffer about 140 um away (168 ps at SS), and the tree shows
-  253 ps of setup skew between a shadow-enable register and its clock gate (R03).
+  about 250 ps of setup skew between a shadow-enable register and its clock gate (R03, R05).
+- The `fft_*` port registers are clocked about 60 ps after the register that the port budgets
+  count from, which sign-off's port-register check is expected to fail (R05).
 - The `scan_in` budget in `func` was cut from 400 to 200 ps after R03; no run has confirmed it.
 
 ## Layout of the repository
