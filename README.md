@@ -28,9 +28,9 @@ routed database, GDS or full sign-off run yet. What is closed and what is open:
 | bit-exact against the model | all records | all estimate and code records and the sum and fit words read back | bench, 9 runs, 0ec865c | met |
 | coverage of lines and branches | 90% | 99.3% and 97.7% | `signoff --only coverage`, 0ec865c | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, 0ec865c | met, three survivors listed below |
-| placed cells | about 52,000, ceiling 104,000 | 47,679 after placement, 54,800 after the tree and global route | R02, R03 | met |
+| placed cells | about 52,000, ceiling 104,000 | 47,538 after placement (69b32bd), 53,125 after the tree (R05) | CI, R05 | met |
 | outline | 2.5:1 at 54% starting utilization | 291.60 x 116.64 um, 54.9% at the floorplan | R02 | met |
-| setup at SS, 0.63 V, 100 C, `func` | 0 ps at sign-off | -0.3 ps placed (R02); -10.6 ps after the tree (R05) | R02, R05 | open: no extracted timing yet |
+| setup at SS, 0.63 V, 100 C, `func` | 0 ps at sign-off | -4.6 ps placed from a clean checkout of 69b32bd (CI, 8 threads; -0.3 ps in R02 at 9af2f38); -10.6 ps after the tree (R05) | R02, R05, CI | open: no extracted timing yet |
 | hold at SS and FF | 0 ps | +9.4 ps at FF after the tree's repair (R05), +10.1 ps after global route (R03) | R03, R05 | open: no extracted timing yet |
 | SLVT share | at most 32% of cells | 1.0% after global route | R03 | met at global route |
 | fanout | at most 24 | no violation at placement | R02 | met at placement |
