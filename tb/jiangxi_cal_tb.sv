@@ -457,8 +457,9 @@ module jiangxi_cal_tb;
 
   task automatic check_response();
     string access;
-    access = $sformatf("%s of %h%s%s", agent_write ? "write" : "read", agent_address,
-                       agent_label == "" ? "" : ", ", agent_label);
+    access = $sformatf("read of %h", agent_address);
+    if (agent_write) access = $sformatf("write of %h to %h", agent_wdata, agent_address);
+    if (agent_label != "") access = {access, ", ", agent_label};
     if (agent_outcome != ACCESS_DONE || agent_check == CHECK_NONE) return;
     if (agent_write && agent_rdata != 32'd0) fail($sformatf("%s returned read data %h", access, agent_rdata));
     case (agent_check)
@@ -779,6 +780,10 @@ module jiangxi_cal_tb;
   endtask
 
   // Resets
+  // A master in reset leaves its bus at any value. The bench drives this write there, which
+  // must never take the place of the request in flight.
+  localparam logic [31:0] STEP_LIMIT_MARK = 32'h0000_1357;
+
   task automatic pulse_cal_reset(input int length);
     @(negedge clk_cal);
     rst_cal_n = 1'b0;
@@ -1031,6 +1036,14 @@ module jiangxi_cal_tb;
     write_register(ADDR_FLIP_DATA, 32'd0);
     write_register(ADDR_FLIP_CHECK, 32'd0);
 
+    // back-to-back reference accesses alternating between the two lanes
+    for (int k = 0; k < 8; k++) write_register(REF_BASE + 4 * (300 + k), 32'h3000_0000 + 32'h0101 * k);
+    for (int k = 0; k < 8; k++) read_expect(REF_BASE + 4 * (300 + (k ^ 5)), 32'h3000_0000 + 32'h0101 * (k ^ 5), "REF lanes");
+    for (int k = 0; k < 8; k++) begin
+      read_expect(REF_BASE + 4 * (300 + k), 32'h3000_0000 + 32'h0101 * k, "REF lanes");
+      read_expect(ADDR_REF_CHECK, {25'd0, check_bits(32'h3000_0000 + 32'h0101 * k)}, "REF_CHECK lanes");
+    end
+
     // arm refused for each illegal setting
     try_illegal_settings(1, 464, 480, 0, "SB_FIRST 464 SB_WIDTH 480");
     try_illegal_settings(1, 0, 208, 0, "SB_WIDTH 208");
@@ -1260,7 +1273,7 @@ module jiangxi_cal_tb;
       begin
         wait_cycles(2048 + 250);
         rst_cal_n = 1'b0;
-        wait_cycles(12);
+        wait_cycles(48);
         rst_cal_n = 1'b1;
         release_time = $realtime;
       end
@@ -1354,6 +1367,9 @@ module jiangxi_cal_tb;
         acked_before_reset = last_access_acked;
         rst_cfg_n = 1'b0;
         cfg_req = 1'b0;
+        cfg_write = 1'b1;
+        cfg_addr = ADDR_STEP_LIMIT;
+        cfg_wdata = STEP_LIMIT_MARK;
         repeat (CFG_RESET_CYCLES) @(negedge clk_cfg);
         rst_cfg_n = 1'b1;
       end
@@ -1383,6 +1399,7 @@ module jiangxi_cal_tb;
       cfg_reset_during_access(ADDR_ELEM_BASE, 32'd30, ADDR_ELEM_BASE, value);
       wait_cycles(40);
       read_expect(ADDR_ELEM_BASE, value, $sformatf("ELEM_BASE after clk_cfg reset at offset %0d", sweep_offset));
+      read_expect(ADDR_STEP_LIMIT, settings[4], $sformatf("STEP_LIMIT after a clk_cfg reset at offset %0d", sweep_offset));
     end
   endtask
 
@@ -1392,6 +1409,7 @@ module jiangxi_cal_tb;
 
     load_case("short", 0);
     load_reference();
+    write_register(ADDR_STEP_LIMIT, settings[4]);
     read_expect(ADDR_ID, ID_VALUE, "ID");
     transfer = access_clk_cfg_cycles;
     note($sformatf("a register transfer takes %0d clk_cfg cycles", transfer));
@@ -1404,6 +1422,7 @@ module jiangxi_cal_tb;
         fail($sformatf("STATUS %h after ARM and a clk_cfg reset at offset %0d", status, sweep_offset));
       if (acked_before_reset && status != STATUS_ARMED)
         fail($sformatf("acknowledged ARM lost by a clk_cfg reset at offset %0d", sweep_offset));
+      read_expect(ADDR_STEP_LIMIT, settings[4], $sformatf("STEP_LIMIT after a clk_cfg reset at offset %0d", sweep_offset));
       write_register(ADDR_COMMAND, COMMAND_ABORT);
     end
 
@@ -1508,12 +1527,49 @@ module jiangxi_cal_tb;
     endcase
   endtask
 
+  // A write waits behind a long clk_cal reset, and a minimum clk_cfg reset falls a given number
+  // of clk_cal cycles before that reset ends, with the master's bus left at another write.
+  task automatic both_resets_around_write(input int advance);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic error;
+    int outcome;
+    @(negedge clk_cal);
+    rst_cal_n = 1'b0;
+    fork
+      cfg_access(1'b1, ADDR_ELEM_BASE, 32'd2, rdata, error, outcome);
+      begin
+        wait_cycles(40 - advance);
+        rst_cfg_n = 1'b0;
+        cfg_req = 1'b0;
+        cfg_write = 1'b1;
+        cfg_addr = ADDR_STEP_LIMIT;
+        cfg_wdata = STEP_LIMIT_MARK;
+        #(CFG_RESET_CYCLES * CFG_PERIOD);
+        rst_cfg_n = 1'b1;
+      end
+      begin
+        wait_cycles(40);
+        rst_cal_n = 1'b1;
+      end
+    join
+    wait_cycles(40);
+    read_register(ADDR_ELEM_BASE, rdata);
+    if (rdata != 32'd0 && rdata != 32'd2) fail($sformatf("ELEM_BASE %h after both resets, advance %0d", rdata, advance));
+    read_expect(ADDR_STEP_LIMIT, 32'h2000, $sformatf("STEP_LIMIT after both resets, advance %0d", advance));
+    read_register(ADDR_STATUS, status);
+    if (status != STATUS_IDLE) fail($sformatf("STATUS %h after both resets, advance %0d", status, advance));
+    write_register(ADDR_ELEM_BASE, 32'd0);
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] rdata;
     logic error;
     int outcome;
     load_case("short", 0);
     load_reference();
+
+    for (int advance = -8; advance <= 30; advance++) both_resets_around_write(advance);
 
     for (int round = 0; round < 5; round++) begin
       compare_records = 1'b0;
