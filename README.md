@@ -27,7 +27,7 @@ routed database, GDS or full sign-off run yet. What is closed and what is open:
 | codes after a burst's last beat | at most 4,096 cycles | 1,036 | bench `test=workload`, 0ec865c | met |
 | bit-exact against the model | all records | all estimate and code records and the sum and fit words read back | bench, 9 runs, 0ec865c | met |
 | coverage of lines and branches | 90% | 99.3% and 97.7% | `signoff --only coverage`, 0ec865c | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, 0ec865c | met, three survivors listed below |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, e3dde4d | met, two survivors listed below |
 | placed cells | about 52,000, ceiling 104,000 | 47,538 after placement (69b32bd), 53,125 after the tree (R05) | CI, R05 | met |
 | outline | 2.5:1 at 54% starting utilization | 291.60 x 116.64 um, 54.9% at the floorplan | R02 | met |
 | setup at SS, 0.63 V, 100 C, `func` | 0 ps at sign-off | -4.6 ps placed from a clean checkout of 69b32bd (CI, 8 threads; -0.3 ps in R02 at 9af2f38); -10.6 ps after the tree (R05) | R02, R05, CI | open: no extracted timing yet |
@@ -46,10 +46,12 @@ on the routed netlist have not been run, because there is no routed netlist yet.
 Known weaknesses:
 
 - Detailed routing cannot reach `rd_out[0]` of either reference macro (DRT-0073, run R04).
-- Three mutants survive the bench: the reference window's lane register loaded outside a request
-  (`rtl/cal_refmem.v`), the port half's address capture enabled in every cycle
-  (`rtl/cal_cfg_port.v`), and the target's completion left enabled during the cal reset
-  (`rtl/cal_cfg_target.v`). No test yet tells them apart from the design.
+- Two mutants survive the bench: the reference window's lane register loaded outside a request
+  (`rtl/cal_refmem.v`), which the ports cannot show because the address is stable before the
+  request crosses, and the target's completion left enabled during the cal reset
+  (`rtl/cal_cfg_target.v`), which only moves an access by one cycle. No test tells them apart
+  from the design yet. A third (the port half's address capture enabled in every cycle) is now
+  caught by a sweep in `test=reset_both`.
 - The clock pin drives the first tree buffer about 140 um away (168 ps at SS), and the tree shows
   about 250 ps of setup skew between a shadow-enable register and its clock gate (R03, R05).
 - The `fft_*` port registers are clocked about 60 ps after the register that the port budgets
