@@ -48,10 +48,16 @@ $(FLOW_DIR)/01_synth.key: FORCE
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/01_synth.key
 	yosys -c flow/synth.tcl -q -l $(LOG_DIR)/01_synth.log
 
-$(FLOW_DIR)/02_floorplan.key: $(FLOW_DIR)/01_synth.key FORCE
-	$(call stage_key,$(COMMON) flow/scan.tcl flow/pins.tcl flow/floorplan.tcl,,$<)
+# run-time copy of the reference abstract, with via access at the turned pins
+REFERENCE_LEF = $(FLOW_DIR)/macros/fakeram7_2048x39.lef
+$(REFERENCE_LEF): flow/reference_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/reference_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $@
 
-$(FLOW_DIR)/02_floorplan.odb: $(FLOW_DIR)/02_floorplan.key | $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/02_floorplan.key: $(FLOW_DIR)/01_synth.key FORCE
+	$(call stage_key,$(COMMON) flow/reference_lef.py flow/scan.tcl flow/pins.tcl flow/floorplan.tcl,,$<)
+
+$(FLOW_DIR)/02_floorplan.odb: $(FLOW_DIR)/02_floorplan.key | $(FLOW_DIR)/synth.v $(REFERENCE_LEF)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/02_floorplan.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/03_pdn.key: $(FLOW_DIR)/02_floorplan.key FORCE
@@ -87,10 +93,10 @@ $(FLOW_DIR)/07_final.odb: $(FLOW_DIR)/07_final.key | $(FLOW_DIR)/06_route.odb
 # GDS, streamed by KLayout with the platform's layer map and the kit's cell layouts
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS = $(ASAP7)/lef/fakeram7_2048x39.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_128x64.lef
+MACRO_LEFS = $(REFERENCE_LEF) $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_128x64.lef
 CELL_GDS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/klayout.lyt:
+$(FLOW_DIR)/klayout.lyt: $(REFERENCE_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $@ --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
 		--reference-dir $(FLOW_DIR)

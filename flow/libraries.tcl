@@ -22,5 +22,8 @@ set cell_lefs {}
 foreach {vt tag} $vt_tags {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+# The references are turned, so the flow reads a run-time copy of their abstract
+# with via access at the pins (flow/reference_lef.py).
+set reference_lef [file normalize $::env(FLOW_DIR)/macros/fakeram7_2048x39.lef]
+set macro_lefs [list $reference_lef $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_128x64.lef]
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]

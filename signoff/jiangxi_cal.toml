@@ -50,6 +50,8 @@ output_ns = [0.0, 0.4]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/sram/fakeram7_2048x39.v"]
+# run-time copy with via access at the turned pins, written by flow/reference_lef.py
+lef = "build/flow/macros/fakeram7_2048x39.lef"
 
 [[macro]]
 name = "fakeram_256x64"
