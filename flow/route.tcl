@@ -39,7 +39,21 @@ puts $handle "hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, TNS [
 puts $handle [report_vt_mix]
 close $handle
 puts [read [set handle [open $report_dir/groute_summary.txt]]][close $handle]
+
+# fill
+# Decaps and fillers go in before detailed routing, so the router sees their M1
+# shapes. ASAP7's technology LEF has no antenna rules, so there is no antenna repair.
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
 save_stage 06_groute
 
 detailed_route -output_drc $report_dir/droute_violations.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/antennas.txt
 save_stage 06_route

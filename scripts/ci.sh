@@ -30,8 +30,8 @@ step model python3 -m unittest model/test_cal_model.py
 regenerated=build/ci/cases
 step cases bash -c "rm -rf $regenerated && python3 tests/gen_cases.py --out $regenerated >/dev/null && diff -r -q -x README.rst tests/cases $regenerated"
 
-# sources, bench and mutants
-step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function
+# sources, bench, coverage and mutants
+step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
 
 # the flow through global placement, then its placed database
 step place make place THREADS="$THREADS"

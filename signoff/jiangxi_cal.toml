@@ -2,9 +2,13 @@
 include = "signoff/jiangxi_cal.limits.toml"
 design = "design.json"
 
+# An earlier stage can be judged while working: -D database=05_cts
+[vars]
+database = "07_final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/07_final.odb"
+odb = "build/flow/$database.odb"
 gds = "build/flow/jiangxi_cal.gds"
 
 [[mode]]
