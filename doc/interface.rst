@@ -132,7 +132,9 @@ The stream is checked as follows.
 * From then on, every beat must be exactly the next beat of the order above. A beat with another
   chain, symbol or index (a missing, repeated or extra symbol, another chain inside a symbol, an
   index out of order or odd) is a stream fault. The fault aborts the burst as an ``ABORT``
-  command does and sets ``STATUS.stream_fault``. The faulty beat itself is not used.
+  command does and sets ``STATUS.stream_fault``. The faulty beat itself is not used. No record
+  is on ``est_*`` from the fourth ``clk_cal`` cycle after the cycle in which the faulty beat is
+  on ``fft_*``.
 * After the burst's last beat (chain 3, symbol P - 1, index 4094) the checker stops. Later beats
   are ignored, without a fault, until the engine is armed again, while the drain, fit and
   output of the burst finish.
@@ -378,7 +380,10 @@ Otherwise the arm is refused: the access returns ``cfg_error``, ``STATUS.arm_ref
 and nothing else changes. ``DELAY_SCALE``, ``STEP_LIMIT`` and ``WEIGHT_SHIFT`` take any value.
 
 ``ABORT`` is always accepted. It ends any burst at once: contexts, drains, the rotator, the fit
-and any record not yet on ``est_*`` are dropped, and the engine becomes idle. Sum-bank and fit
+and any record not yet on ``est_*`` are dropped, and the engine becomes idle. No record is on
+``est_*`` once the acknowledge of the ``ABORT`` write has risen. A reset of ``clk_cal`` ends a
+burst in the same way, and no record is on ``est_*`` from the fourth ``clk_cal`` cycle after
+``rst_cal_n`` falls (the reset synchronizer and one cycle of synchronous reset). Sum-bank and fit
 words keep whatever was last written. A write with both ``ARM`` and ``ABORT`` set acts as an
 abort alone and returns no error.
 
