@@ -4,6 +4,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS ?= 8
+RECORD ?= 0
 FLOW_DIR ?= build/flow
 REPORT_DIR ?= $(FLOW_DIR)/reports
 LOG_DIR ?= $(FLOW_DIR)/logs
@@ -128,9 +129,33 @@ image: $(CHECK_DB)
 	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/layout.boxes openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/layout.boxes $(REPORT_DIR)/$(basename $(notdir $<)).png
 
+# the project's own checks of the routed block
+BLOCK_DB ?= $(FLOW_DIR)/07_final.odb
+SCAN_NETLIST ?= $(FLOW_DIR)/07_final.v
+LATENCY_NETLIST ?= $(FLOW_DIR)/07_final.v
+.PHONY: scan-shift fourstate block-figures netlist-latency
+scan-shift: $(FLOW_DIR)/07_final.odb
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(REPORT_DIR)/scan_chains.txt build/scan_shift/final
+
+fourstate:
+	scripts/fourstate.sh
+
+block-figures: $(BLOCK_DB)
+	@mkdir -p build/block_figures
+	DB=$< REPORT_DIR=build/block_figures THREADS=4 openroad -exit -no_init -threads 4 scripts/block_figures.tcl 2>&1 \
+		| tee build/block_figures/block_figures.log | grep -E '^(PASS|FAIL|BLOCK FIGURES|     )'; exit $${PIPESTATUS[0]}
+
+# A missing netlist fails the script rather than starting a build.
+netlist-latency:
+	scripts/netlist_latency.sh $(LATENCY_NETLIST)
+
 FORCE:
 
 # checks of every landing
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# the whole sign-off from the sources to GDS; RECORD=1 renews runs/signoff.csv
+signoff:
+	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
