@@ -11,7 +11,14 @@ check_placement -verbose
 
 write_db $flow_dir/07_final.odb
 write_def $flow_dir/07_final.def
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $flow_dir/07_final.v
+# The plain netlist leaves out taps, decaps and fill, which carry no logic.
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_masters [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_masters $flow_dir/07_final.v
 write_verilog $flow_dir/07_final_phys.v
 
 # reports at both corners on extracted parasitics

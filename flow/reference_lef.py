@@ -14,7 +14,7 @@ import argparse
 import re
 
 PIN_EDGE_STRIP = 0.096  # x extent of the pin windows and new start of the supply stripes
-WINDOW_MARGIN = 0.120   # obstruction kept this far from each pin along the edge
+WINDOW_MARGIN = 0.192   # obstruction kept this far from each pin along the edge
 OLD_STRIPE_START = 0.048
 
 

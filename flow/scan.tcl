@@ -104,14 +104,32 @@ proc scan_stitch {chains lockup_master report} {
             set net [[$driver_inst findITerm A] getNet]
         }
         if {$source eq ""} continue
-        set loads {}
-        foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
+
+        # the second stage, through the inverter that the QN-only flops need
+        set net [[$inst findITerm QN] getNet]
+        set second ""
+        for {set depth 0} {$depth < 4 && $net ne "NULL" && $second eq ""} {incr depth} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1} break
+            set load [lindex $loads 0]
+            set load_inst [$load getInst]
+            if {[dict exists $flops $load_inst]} {
+                if {[[$load getMTerm] getName] eq "D"} { set second $load_inst }
+                break
+            }
+            if {![regexp {^(INV|BUF|HB)} [[$load_inst getMaster] getName]]} break
+            set net [[$load_inst findITerm Y] getNet]
         }
-        if {[llength $loads] != 1} continue
-        set load [lindex $loads 0]
-        if {[[$load getMTerm] getName] ne "D" || ![dict exists $flops [$load getInst]]} continue
-        dict set follower $inst [$load getInst]
+        # Crossings of held words also start here and have many loads, so only a
+        # synchronizer's first stage must be found to have a single second stage.
+        if {$second eq ""} {
+            if {[string match *_sync.stage1* [$inst getName]]} { error "scan: no single second stage behind [$inst getName]" }
+            continue
+        }
+        dict set follower $inst $second
     }
     set second_stages [dict values $follower]
 

@@ -40,13 +40,13 @@ proc save_stage {name} {
     write_db $flow_dir/$name.odb
 }
 
-# share of cells by threshold voltage, taps and fill aside
+# share of cells by threshold voltage, taps, decaps and fill aside
 proc report_vt_mix {} {
     set counts {L 0 R 0 SL 0}
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match TAPCELL* $master] || [string match FILLER* $master]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
         if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
             dict incr counts $vt
             incr total

@@ -77,14 +77,15 @@ from = ["rst_cal_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
+# Flat synthesis names these registers after the nets that they drive in u_control.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_port.request", "u_control.u_target.acknowledge"]
+from = ["u_control.request", "u_control.acknowledge"]
 reason = "four-phase request and acknowledge levels of the register bridge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_port.request_write", "u_control.u_port.request_address", "u_control.u_port.request_outside", "u_control.u_port.request_wdata", "u_control.u_target.response_rdata", "u_control.u_target.response_error"]
+from = ["u_control.request_write", "u_control.request_address", "u_control.request_outside", "u_control.request_wdata", "u_control.response_rdata", "u_control.response_error"]
 reason = "held stable while the request or acknowledge level is up, and taken only behind the synchronized level"
 
 [[allow]]
