@@ -21,9 +21,11 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Leaves of 16 sinks over 20 um reached 66 ps of clock slew at TT, over the 60 ps
+# that sign-off allows (R07), so clusters are smaller.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 \
     -apply_ndr none
 
 # each SRAM clock joins the leaf net of the nearest register on its own clock

@@ -51,7 +51,8 @@ proc place_block_pins {{halo 2.0}} {
     foreach clock {clk_cal clk_cfg} offset {-0.48 0.48} {
         set x [expr {round(($clock_x + $offset) * $dbu)}]
         set x [expr {(round(($x - $origin) / double($pitch)) * $pitch + $origin) / double($dbu)}]
-        place_pin -pin_name $clock -layer M5 -location [list $x $die_y1] -pin_size {0.024 0.192}
+        # the location is the pin's centre, so it stands half its length inside the edge
+        place_pin -pin_name $clock -layer M5 -location [list $x [expr {$die_y1 - 0.096}]] -pin_size {0.024 0.192}
     }
 
     set_io_pin_constraint -pin_names [get_ports fft_*] \

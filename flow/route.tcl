@@ -22,11 +22,14 @@ estimate_parasitics -global_routing
 puts "route: after global route, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # repair on the global routes, then route the changed nets again
-repair_design
+# Extracted wires came out slower than the global-route estimate: slews up to 31%
+# over the limit on long register-window nets, setup 8 ps short on a read-back path
+# and hold 6 ps short at a fit-word input (R07). The margins cover that gap.
+repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 15 -skip_pin_swap
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 20 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
