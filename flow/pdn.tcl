@@ -29,7 +29,10 @@ define_pdn_grid -name macro_upright -voltage_domains CORE -macro -orient {R0 R18
 add_pdn_connect -grid macro_upright -layers {M4 M5}
 
 # rotated references: their M4 stripes run north-south, so the M6 straps cross them
-define_pdn_grid -name macro_rotated -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -default -halo {2.0 2.0 2.0 2.0}
+# The rows stop 2 um from the references. With a 2 um halo here too, the core's M5
+# straps stopped short of the first rail beside each reference, which then drew its
+# current along 150 um of M1 and M2 (24 mV, 3.4% at sign-off, R07).
+define_pdn_grid -name macro_rotated -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macro_rotated -layers {M4 M6}
 
 pdngen
