@@ -113,6 +113,41 @@ $(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
 final: $(FLOW_DIR)/07_final.odb
 gds: $(FLOW_DIR)/jiangxi_cal.gds
 
+# hand-off views, one openroad session a view, corner or mode
+VIEW_DB ?= $(FLOW_DIR)/07_final.odb
+VIEW_DIR ?= $(FLOW_DIR)/views
+VIEW_CORNERS = ss ff
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jiangxi_cal_$(corner).spef)
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jiangxi_cal_$(corner).lib)
+VIEW_SDC = $(foreach mode,func shift,$(VIEW_DIR)/jiangxi_cal_$(mode).sdc)
+VIEWS = $(VIEW_DIR)/jiangxi_cal.lef $(VIEW_DIR)/jiangxi_cal.v $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+VIEW_RUN = DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEW_DIR)/jiangxi_cal.lef: $(VIEW_DB) $(COMMON) flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW=lef $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_lef.log; exit $${PIPESTATUS[0]}
+
+# jiangxi_cal_phys.v comes from the same session
+$(VIEW_DIR)/jiangxi_cal.v: $(VIEW_DB) $(COMMON) flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW=netlist $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_netlist.log; exit $${PIPESTATUS[0]}
+
+$(VIEW_SPEF): $(VIEW_DIR)/jiangxi_cal_%.spef: $(VIEW_DB) $(COMMON) flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW=spef CORNER=$* $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_spef_$*.log; exit $${PIPESTATUS[0]}
+
+$(VIEW_LIBERTY): $(VIEW_DIR)/jiangxi_cal_%.lib: $(VIEW_DIR)/jiangxi_cal_%.spef $(SDC_FUNC)
+	VIEW=liberty CORNER=$* $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_liberty_$*.log; exit $${PIPESTATUS[0]}
+
+$(VIEW_DIR)/jiangxi_cal_func.sdc: $(VIEW_SPEF) $(SDC_FUNC)
+	VIEW=sdc MODE=func $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_sdc_func.log; exit $${PIPESTATUS[0]}
+
+$(VIEW_DIR)/jiangxi_cal_shift.sdc: $(VIEW_SPEF) $(SDC_SHIFT)
+	VIEW=sdc MODE=shift $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_sdc_shift.log; exit $${PIPESTATUS[0]}
+
 # checks and pictures of a stage's database
 CHECK_DB ?= $(FLOW_DIR)/04_place.odb
 .PHONY: check-floorplan pin-access early image

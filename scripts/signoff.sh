@@ -27,6 +27,7 @@ step() {
 
 # the flow to the stream
 step flow make gds THREADS="$THREADS"
+step views make views THREADS="$THREADS"
 
 # every check, both modes, SS and FF
 record=()
