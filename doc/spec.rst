@@ -401,6 +401,16 @@ The latency of 30 cycles of the 33 that the requirements allow is the one given 
 :doc:`interface`. Two rotator iterations in one stage were estimated at about 876 ps in LVT at
 the slow corner, over the 788.8 ps left after uncertainty, so every iteration has a stage.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 5b58fd5, with a latency of exactly 30 cycles from the
+beat carrying a subband's last subcarrier to that subband's first estimate record. The FFT and
+array-controller sequencers hard-code this value. The routed runs so far (R07 onwards) asked for
+no RTL change: every miss they found was met in the flow, the constraints or the sign-off
+configuration. From now on an RTL change needs a reason from a report, a review or a failing
+test, and the latency stays at 30.
+
 Clocking and resets
 -------------------
 

@@ -101,12 +101,16 @@ set ref_length [um [[$ref_north getMaster] getHeight]]
 place_on_tracks $ref_north $core_x0 [expr {$core_y1 - $ref_height - 0.048}] R90
 
 # Fit words are stacked against the north-east corner, pins facing west.
+# Abutted, a word's lowest pin (48 nm above its edge) left its wire 48 nm from the
+# obstruction of the word below, under M4's 72 nm to wide metal (R08), so the
+# words stand 0.54 um apart.
 set fit_width [um [[[lindex $fit_words 0] getMaster] getWidth]]
 set fit_height [um [[[lindex $fit_words 0] getMaster] getHeight]]
+set fit_gap 0.54
 set fit_x [expr {$core_x1 - $fit_width - 0.048}]
 set row 1
 foreach inst $fit_words {
-    place_on_tracks $inst $fit_x [expr {$core_y1 - $row * $fit_height - 0.048}] R0
+    place_on_tracks $inst $fit_x [expr {$core_y1 - $row * $fit_height - ($row - 1) * $fit_gap - 0.048}] R0
     incr row
 }
 

@@ -71,3 +71,21 @@ the macros, as the flow reports it.
      - 0 (global route probe)
      - not run
      - 53,125 cells
+   * - :doc:`r06_reference_via_access`
+     - c95110c
+     - pin access, scratch sessions and the full design
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 pins without access
+     - not run
+   * - :doc:`r07_first_routed_block`
+     - eea0d59
+     - GDS and a full sign-off run
+     - -7.5 (sign-off)
+     - -7.5 (sign-off)
+     - -5.5 (sign-off)
+     - 0
+     - 184 router markers
+     - 53,323 cells
