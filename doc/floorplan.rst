@@ -49,12 +49,17 @@ the ingress, the SECDED decoders, the multipliers and the contexts, lane 0 south
 
 The sum banks stand upright east of the references, two on each edge, their pins facing west to
 the drain logic. The three fit-word macros stack against the north-east corner, pins facing west
-to the unwrap and fit. Between the references' east end (x = 167.7) and the fit column
+to the unwrap and fit, 0.54 um apart so that the wire to each word's lowest pin keeps its spacing to the word below. Between the references' east end (x = 167.7) and the fit column
 (x = 273.8), the two banks of an edge leave three channels of 24.2 um, above the 20 um that the
 design review asked for. The rotator sits in the middle, between the north and south banks.
 
 Every macro is moved by less than one track so that its pins lie on the M4 and M5 tracks, and
-rows are cut 2 um around each macro. Taps stand 25 um apart in a checkerboard, with one at each
+rows are cut 2 um around each macro. Turned a quarter turn, a reference's M4 pins can only be reached by a via up
+to M5, which the kit's abstract blocks with its M4 obstruction and the ends of its supply
+stripes. The flow therefore reads a run-time copy of that abstract (``flow/reference_lef.py``),
+with the obstruction opened 96 nm deep and 192 nm either side of each pin and the M4 supply
+stripes starting 96 nm from the pin edge. The kit has no drawn layout for the macro, and the
+sign-off configuration names the same copy. Taps stand 25 um apart in a checkerboard, with one at each
 end of every row piece, so no cell is more than 30 um from a tap, beside the macros too.
 
 Pins
@@ -74,6 +79,10 @@ M9 grid lands. Nothing is drawn on M8 or M9, and signals route on M1 to M7. The 
 M4 supply stripes are crossed by the M5 straps; those of the rotated references run north-south
 after the rotation, so the M6 straps cross them instead. The M6-to-M7 vias use a 78 nm cut pitch,
 because the default 34 nm breaks the V6 spacing rule of the DRC deck.
+
+The grid's halo around the turned references is 1 um, inside the rows' 2 um keep-out, so the
+core's M5 straps reach the first rail beside each reference. With 2 um that rail had no via and
+drew its current along 150 um of M1 and M2 (3.4% drop, run R07).
 
 Timing budgets
 --------------

@@ -23,15 +23,15 @@ puts "route: after global route, setup WNS [sta::format_time [sta::worst_slack_c
 
 # repair on the global routes, then route the changed nets again
 # Extracted wires came out slower than the global-route estimate: slews up to 31%
-# over the limit on long register-window nets and setup 8 ps short on a read-back
-# path (R07), so slew and setup keep margins. A 20 ps hold margin took 5,749 hold
-# buffers, mostly on scan paths, and 27 ps of setup (R08); hold keeps 10 ps, and the
-# few fit-word inputs that extraction leaves short go to the ECO stage.
+# over the limit on long register-window nets, setup 8 ps short on a read-back path
+# and hold 6 ps short at fit-word inputs (R07). With these margins sign-off found no
+# setup or hold miss (R08), although the 5,749 hold buffers left setup at -11.9 ps on
+# the global-route estimate.
 repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 15 -skip_pin_swap
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 20 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
