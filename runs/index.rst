@@ -89,3 +89,12 @@ the macros, as the flow reports it.
      - 0
      - 184 router markers
      - 53,323 cells
+   * - :doc:`r08_signoff_fixes`
+     - 29b52df
+     - GDS and a full sign-off run
+     - +15.4 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 2 router markers
+     - 58,563 cells
