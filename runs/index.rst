@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
-own estimate at the stage reached, not from sign-off extraction. Area is standard-cell area with
+own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off. ``signoff.csv`` holds the
+main figures of run R09, written by ``signoff run --record``. Area is standard-cell area with
 the macros, as the flow reports it.
 
 .. list-table::
@@ -98,3 +99,12 @@ the macros, as the flow reports it.
      - 0
      - 2 router markers
      - 58,563 cells
+   * - :doc:`r09_full_signoff`
+     - f7c05f3
+     - GDS, SIGNOFF PASS
+     - +5.2 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 58,519 cells

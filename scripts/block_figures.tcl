@@ -95,14 +95,14 @@ result cells [expr {$logic_cells > 0 && $unplaced == 0 && $logic_cells <= $cells
     [format "%d placed standard cells, %d unplaced (%s), ceiling %d (limits file, cells)" \
         $logic_cells $unplaced $excluded $cells_ceiling]
 
-# SLVT share, at most 32% of cells (requirements, Targets; not in the limits file)
+# SLVT share, at most 32% of cells (specification; not in the limits file)
 set slvt_limit 32.0
 if {$logic_cells == 0} {
     result slvt 0 "no placed cells to count"
 } else {
     set slvt_pct [expr {100.0 * $slvt_cells / $logic_cells}]
     result slvt [expr {$slvt_pct <= $slvt_limit}] \
-        [format "%d of %d cells (%.2f%%), at most %.0f%% (requirements, Targets)" \
+        [format "%d of %d cells (%.2f%%), at most %.0f%% (specification)" \
             $slvt_cells $logic_cells $slvt_pct $slvt_limit]
 }
 
@@ -119,7 +119,7 @@ set core_aspect [expr {$core_width / $core_height}]
 set core_area [expr {$core_width * $core_height}]
 
 # Utilization is the area of every standard cell but fill (taps and decap
-# included), plus the macros, over the core area. The requirements give 54% at
+# included), plus the macros, over the core area. The floorplan page gives 54% at
 # the first floorplan. Repair, buffers and the clock tree add cells into the fixed
 # core afterwards, so later stages may be up to ten points higher, the allowance
 # that the floorplan check (check_floorplan.tcl) also takes.
@@ -127,16 +127,16 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set start_pct 54.0
 set growth_pct 10.0
 result utilization [expr {$utilization >= $start_pct - 1.0 && $utilization <= $start_pct + $growth_pct}] \
-    [format "%.2f%% (cells %.1f um2, %d macros %.1f um2, core %.1f um2), %.0f%% at the first floorplan (requirements, Targets) and at most %.0f points more" \
+    [format "%.2f%% (cells %.1f um2, %d macros %.1f um2, core %.1f um2), %.0f%% at the first floorplan (specification) and at most %.0f points more" \
         $utilization $cell_area $macro_count $macro_area $core_area $start_pct $growth_pct]
 
-# 2.5:1, wide along the west-to-east flow (requirements, Targets)
+# 2.5:1, wide along the west-to-east flow (specification)
 set aspect_target 2.5
 set aspect_tolerance 0.005
 result aspect [expr {abs($die_aspect - $aspect_target) <= $aspect_tolerance}] \
-    [format "die %.4f:1, target %.1f:1 within %.3f (requirements, Targets)" $die_aspect $aspect_target $aspect_tolerance]
+    [format "die %.4f:1, target %.1f:1 within %.3f (specification)" $die_aspect $aspect_target $aspect_tolerance]
 
-# The limits file and requirements give no die or core size; the size follows
+# The limits file and specification give no die or core size; the size follows
 # from the aspect ratio and utilization above, so these lines check the shape only.
 result die [expr {$die_width > $die_height}] \
     [format "%.3f x %.3f um, %.1f um2, wider west to east (no size target)" \

@@ -8,55 +8,67 @@ every element. Each element gets a 6-bit true-time-delay code and a 6-bit phase 
 flat block, `jiangxi_cal`, on ASAP7 at 1.2288 GHz (`clk_cal`, 813.8 ps) with a register port on
 `clk_cfg` (200 MHz), nine SRAM macros and a fixed latency of 30 cycles.
 
-![Placed block, 291.6 x 116.6 um: references along the south and north edges, sum banks and fit words to the east; green flops, blue logic, red pins, orange M7 supply straps](doc/images/jiangxi_cal_placed.png)
+![Routed block, 291.6 x 116.6 um: references along the south and north edges, sum banks and fit words to the east; green flops, blue cells and fill, red pins, M7 supply straps](doc/images/jiangxi_cal_routed.png)
 
-The picture is the placed database of run R02 (commit 9af2f38), drawn by `flow/layout_boxes.tcl`
+The picture is the routed database of run R09 (commit f7c05f3), drawn by `flow/layout_boxes.tcl`
 and `flow/layout_image.py`.
 
 ## Status
 
-**Not signed off.** The design is placed and globally routed with no overflow, but detailed
-routing stops in pin access on one pin of each rotated reference macro (run R04), so there is no
-routed database, GDS or full sign-off run yet. What is closed and what is open:
+**Signed off.** Commit f7c05f3 was built from an empty build folder to GDS, and `signoff run`
+gave SIGNOFF PASS on it (28 checks passed in both modes at SS, TT and FF; antenna, levels,
+faults, frozen and rebuilt had nothing to judge), run R09. The steps of `make signoff` were run
+one by one on that build, not as one `make signoff` command, and the project's own checks
+passed. The RTL is frozen with a latency of 30 cycles (specification, section RTL freeze).
+What is closed and what is open:
 
 | Target (from the specification) | Goal | Measured | Run, commit | State |
 |---|---|---|---|---|
-| subcarriers per cycle | 2.0 | 2.0 | bench `test=workload`, 0ec865c | met |
-| load at four chains of 491.52 Msps | 80% | 80.5% | bench `test=workload`, 0ec865c | met |
-| latency, last beat of a subband to its first estimate | at most 33, fixed | 30 on every subband at P = 1, 2 and 8 | bench, 0ec865c | met on RTL; not yet on a routed netlist |
-| codes after a burst's last beat | at most 4,096 cycles | 1,036 | bench `test=workload`, 0ec865c | met |
-| bit-exact against the model | all records | all estimate and code records and the sum and fit words read back | bench, 9 runs, 0ec865c | met |
-| coverage of lines and branches | 90% | 99.3% and 97.7% | `signoff --only coverage`, 0ec865c | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, e3dde4d | met, two survivors listed below |
-| placed cells | about 52,000, ceiling 104,000 | 47,538 after placement (69b32bd), 53,125 after the tree (R05) | CI, R05 | met |
-| outline | 2.5:1 at 54% starting utilization | 291.60 x 116.64 um, 54.9% at the floorplan | R02 | met |
-| setup at SS, 0.63 V, 100 C, `func` | 0 ps at sign-off | -4.6 ps placed from a clean checkout of 69b32bd (CI, 8 threads; -0.3 ps in R02 at 9af2f38); -10.6 ps after the tree (R05) | R02, R05, CI | open: no extracted timing yet |
-| hold at SS and FF | 0 ps | +9.4 ps at FF after the tree's repair (R05), +10.1 ps after global route (R03) | R03, R05 | open: no extracted timing yet |
-| SLVT share | at most 32% of cells | 1.0% after global route | R03 | met at global route |
-| fanout | at most 24 | no violation at placement | R02 | met at placement |
-| routing layers | M1 to M7, nothing on M8 or M9 | flow settings and the placed database | `scripts/check_floorplan.tcl`, R02 | met so far |
-| static IR drop | at most 3% per rail | not run | | open |
-| DRC, LVS | no class beyond a stock block's | not run | | open: blocked by routing |
+| subcarriers per cycle | 2.0 | 2.0 | bench `test=workload`, R09 | met |
+| load at four chains of 491.52 Msps | 80% | 80.5% | bench `test=workload`, R09 | met |
+| latency, last beat of a subband to its first estimate | at most 33, fixed | 30 on every subband, on the RTL and on the routed netlist | bench, `make netlist-latency`, R09 | met |
+| codes after a burst's last beat | at most 4,096 cycles | 1,036 | bench `test=workload`, R09 | met |
+| bit-exact against the model | all records | every estimate and code record, sum and fit words read back | bench, 9 runs, also on both netlists (gatesim), R09 | met |
+| coverage of lines and branches | 90% | 99.3% and 97.7% | `signoff` coverage | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff` mutants, R09 | met, two survivors listed below |
+| placed cells | about 52,000, ceiling 104,000 | 58,519 placed (44,325 logic cells as sign-off counts them) | `make block-figures`, R09 | met |
+| outline | 2.5:1 at 54% starting utilization | 291.60 x 116.64 um, 54.9% at the floorplan, 58.5% routed | `make block-figures`, R09 | met |
+| setup at SS, `func` and `shift` | 0 ps | +5.2 ps at SS in `func` (worst of both modes), +596 ps in `shift` | `signoff` slack, R09 | met |
+| hold at FF, `func` and `shift` | 0 ps | +2.8 ps at FF, both modes | `signoff` slack, R09 | met, narrow |
+| port registers, clock slew | within 30 ps of the mean, 60 ps at TT | port registers within 29.2 ps of the mean, clock-pin slew 53.0 ps at TT, insertion 340 ps at SS | `signoff` clocks, R09 | met, narrow on port skew |
+| slew, capacitance, fanout | Liberty's limits, fanout 24 | no violation at SS, TT or FF | `signoff` electrical, R09 | met |
+| SLVT share | at most 32% of cells | 617 cells, 1.05% | `make block-figures`, R09 | met |
+| routing | M1 to M7, no marker, no open or short | 328 mm of wire, 542,915 vias, no router marker, open or short, nothing above M7 | `signoff` routing, R09 | met |
+| static IR drop | at most 3% per rail | 0.66% (4.6 mV) on the worse rail, at 65.1 mW | `signoff` ir, R09 | met (estimate) |
+| DRC, LVS | no class beyond a stock block's | DRC: no marker outside the classes a stock block breaks, in 72 of 360 sampled windows; LVS: every pin and port on its net, traced (ASAP7 has no LVS deck) | `signoff` drc, lvs, R09 | met |
+| scan | eight chains, all flops | 8 chains of 1,174 or 1,175 flops, one lockup latch, shift simulated | `make scan-shift`, R09 | met |
+| reset | no control output unknown after reset | `est_valid`, `cfg_ack`, `cfg_error` known in every cycle | `make fourstate`, R09 | met |
 
-Every timing figure rests on the fakeram macros' typical-only views with a 10% derate, so
-figures that touch the macros are estimates. The design is flat, so flat timing across a
-hierarchy does not apply. Scan shift simulation, the four-state reset simulation and the latency
-on the routed netlist have not been run, because there is no routed netlist yet.
+Every timing, power and drop figure rests on the fakeram macros' typical-only views (with a 10%
+derate on timing) and on `power.macro_mw` for their power, so figures that touch the macros are
+estimates. The design is flat, so flat timing across a hierarchy does not apply. No item is
+pending. Run R09 was built in a second checkout of the same commit, and its figures are recorded
+in `runs/signoff.csv`. Hold (+2.8 ps) and port-register skew (29.2 of 30 ps) pass with little
+room, so a change anywhere in the flow can move them back over.
 
 Known weaknesses:
 
-- Detailed routing cannot reach `rd_out[0]` of either reference macro (DRT-0073, run R04).
 - Two mutants survive the bench: the reference window's lane register loaded outside a request
   (`rtl/cal_refmem.v`), which the ports cannot show because the address is stable before the
   request crosses, and the target's completion left enabled during the cal reset
   (`rtl/cal_cfg_target.v`), which only moves an access by one cycle. No test tells them apart
-  from the design yet. A third (the port half's address capture enabled in every cycle) is now
-  caught by a sweep in `test=reset_both`.
-- The clock pin drives the first tree buffer about 140 um away (168 ps at SS), and the tree shows
-  about 250 ps of setup skew between a shadow-enable register and its clock gate (R03, R05).
-- The `fft_*` port registers are clocked about 60 ps after the register that the port budgets
-  count from, which sign-off's port-register check is expected to fail (R05).
-- The `scan_in` budget in `func` was cut from 400 to 200 ps after R03; no run has confirmed it.
+  from the design yet.
+- The clock pin drives the first tree buffer about 140 um away (168 ps at SS in R05).
+- The flow's own final report, with both corners in one session, reads hold about 25 ps worse
+  at FF than sign-off does, one corner at a time (R07, R08); only sign-off's figures are used.
+- Hold repair on the global routes puts in about 5,700 buffers, most of them on scan paths
+  (R08), which cost 27 ps of setup on the flow's estimate.
+- The ASAP7 technology LEF has no antenna rules, so no antenna repair runs and sign-off's antenna
+  check has nothing to judge. The SRAMs have no drawn layout: DRC and LVS take them as their LEF
+  pins, and the references' abstract is a run-time copy with via access at the pins (R06).
+- The scan shift simulation has no delays, so shift timing rests on the `shift` mode STA alone.
+- The hand-off Liberty models have no max transition or capacitance limits, and the SS and FF
+  SPEF come from one set of extraction rules.
 
 ## Layout of the repository
 
@@ -68,7 +80,7 @@ Known weaknesses:
 | `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/` |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
 | `flow/` | synthesis, floorplan, pins, power grid, placement, scan, clock tree, routing and finish scripts |
-| `scripts/` | the floorplan and scan check, and the CI steps |
+| `scripts/` | the floorplan and scan check, the scan shift and four-state simulations, block figures, latency on a netlist, and the CI and sign-off steps |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan and budgets, design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -76,7 +88,7 @@ Known weaknesses:
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD, Yosys with
-`read_slang`, Verilator, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and GNU make,
+`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and GNU make,
 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, used in place.
 Nothing of the platform is copied into the repository.
 
@@ -87,12 +99,18 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's unit tests, regenerates the test cases and compares them with the committed
-ones, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan and
+ones, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and
 scan check on the placed database and `signoff run --early` on it. The last line counts the steps.
 
 The flow, stage by stage; each stage saves its database in `build/flow/` and runs again only when
 the content of its inputs changes:
 
     make synth floorplan pdn place cts route final gds THREADS=8
+
+The whole sign-off, from the sources to GDS, every check of `signoff` in both modes, the
+project's own checks (scan shift through all eight chains, four-state reset simulation, block
+figures, latency on the routed netlist) and the hand-off views in `build/flow/views/`:
+
+    make signoff THREADS=8            # RECORD=1 also renews runs/signoff.csv
 
 `build/` is best made a link to a cache folder outside the checkout.
