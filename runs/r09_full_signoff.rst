@@ -1,8 +1,8 @@
 R09: the full sign-off run
 ==========================
 
-Flow scripts as committed in f7c05f3, ``make gds THREADS=8`` from an empty build folder in a
-second checkout, then, from the project's checkout with ``build/`` pointing at that build,
+Flow scripts as committed in f7c05f3, ``make gds THREADS=8`` in a second checkout, from a build
+folder that held only the synthesized netlist of an earlier build with the same content key, then, from the project's checkout with ``build/`` pointing at that build,
 ``signoff run signoff/jiangxi_cal.toml --record -j 8``, ``make views``, ``make scan-shift``,
 ``make fourstate``, ``make block-figures`` and ``make netlist-latency``. The run carries the
 fit-word gap that R08 asked for.

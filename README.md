@@ -15,7 +15,8 @@ and `flow/layout_image.py`.
 
 ## Status
 
-**Signed off.** Commit f7c05f3 was built from an empty build folder to GDS, and `signoff run`
+**Signed off.** Commit f7c05f3 was built to GDS in a second checkout (every stage run afresh
+except synthesis, taken over from a build with the same content key), and `signoff run`
 gave SIGNOFF PASS on it (28 checks passed in both modes at SS, TT and FF; antenna, levels,
 faults, frozen and rebuilt had nothing to judge), run R09. The steps of `make signoff` were run
 one by one on that build, not as one `make signoff` command, and the project's own checks
