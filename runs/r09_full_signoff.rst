@@ -81,3 +81,8 @@ The project's own checks on the same database and netlist:
 
 The scan shift and latency simulations have no cell delays. The SRAM views are typical only,
 so timing, power and drop figures that touch them are estimates.
+
+Afterwards ``make signoff THREADS=8`` ran once as one command on the same build. ``make gds`` and
+``make views`` found every stage current by its content key, ``signoff run`` ended ``SIGNOFF PASS
+jiangxi_cal: 29 passed`` (with the record check comparing against ``runs/signoff.csv``), and the
+last lines were ``signoff: failed steps: none`` and ``signoff: 7 passed, 0 failed``.

@@ -5,23 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "=== $name: FAILED"
-    fi
-}
+source scripts/steps.sh
 
 # the model against the worked examples of the specification
 step model python3 -m unittest model/test_cal_model.py
@@ -38,6 +22,4 @@ step place make place THREADS="$THREADS"
 step floorplan env CHECK_DB=build/flow/04_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 step early signoff run signoff/jiangxi_cal.toml --early build/flow/04_place.odb --out build/signoff/ci-early
 
-echo "ci: failed steps:${failures:- none}"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary ci

@@ -7,23 +7,7 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 RECORD=${RECORD:-0}
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "=== $name: FAILED"
-    fi
-}
+source scripts/steps.sh
 
 # the flow to the stream
 step flow make gds THREADS="$THREADS"
@@ -40,6 +24,4 @@ step fourstate make fourstate
 step block-figures make block-figures
 step netlist-latency make netlist-latency
 
-echo "signoff: failed steps:${failures:- none}"
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary signoff

@@ -18,9 +18,11 @@ and `flow/layout_image.py`.
 **Signed off.** Commit f7c05f3 was built to GDS in a second checkout (every stage run afresh
 except synthesis, taken over from a build with the same content key), and `signoff run`
 gave SIGNOFF PASS on it (28 checks passed in both modes at SS, TT and FF; antenna, levels,
-faults, frozen and rebuilt had nothing to judge), run R09. The steps of `make signoff` were run
-one by one on that build, not as one `make signoff` command, and the project's own checks
-passed. The RTL is frozen with a latency of 30 cycles (specification, section RTL freeze).
+faults, frozen and rebuilt had nothing to judge), run R09. On the same build, `make signoff`
+then ran as one command: flow and views were current by their content keys, `signoff run` gave
+SIGNOFF PASS with 29 checks (the record check now compared against `runs/signoff.csv`), and the
+scan shift, four-state, block-figure and netlist-latency checks passed (7 of 7 steps). No
+`make signoff` has yet run from a fresh clone in one go. The RTL is frozen with a latency of 30 cycles (specification, section RTL freeze).
 What is closed and what is open:
 
 | Target (from the specification) | Goal | Measured | Run, commit | State |
