@@ -91,6 +91,17 @@ $(FLOW_DIR)/07_final.key: $(FLOW_DIR)/06_route.key FORCE
 $(FLOW_DIR)/07_final.odb: $(FLOW_DIR)/07_final.key | $(FLOW_DIR)/06_route.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/07_final.log; exit $${PIPESTATUS[0]}
 
+# ECO on the routed database: repair on extracted parasitics and reroute only the
+# changed nets. Not part of the default chain, since R09 signed off without it.
+.PHONY: eco
+eco: $(FLOW_DIR)/06_eco.odb
+
+$(FLOW_DIR)/06_eco.key: $(FLOW_DIR)/06_route.key FORCE
+	$(call stage_key,$(TIMED) flow/eco.tcl,,$<)
+
+$(FLOW_DIR)/06_eco.odb: $(FLOW_DIR)/06_eco.key | $(FLOW_DIR)/06_route.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/06_eco.log; exit $${PIPESTATUS[0]}
+
 # GDS, streamed by KLayout with the platform's layer map and the kit's cell layouts
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -62,8 +62,15 @@ Known weaknesses:
   (`rtl/cal_cfg_target.v`), which only moves an access by one cycle. No test tells them apart
   from the design yet.
 - The clock pin drives the first tree buffer about 140 um away (168 ps at SS in R05).
-- The flow's own final report, with both corners in one session, reads hold about 25 ps worse
-  at FF than sign-off does, one corner at a time (R07, R08); only sign-off's figures are used.
+- The flow's own final report (`flow/finish.tcl`) extracts parasitics but never writes and
+  reads them back per corner, so its figures carry no wire load (setup +70.0 ps, hold -23.0 ps
+  in R09, against +5.2 and +2.8 ps at sign-off); only sign-off's figures are used. In flow
+  sessions with both corners loaded, port-path hold at FF also reads about 11 ps better than
+  sign-off does.
+- `make eco` (`flow/eco.tcl`) repairs on extracted parasitics and reroutes only changed nets. On
+  the R07 database it took setup from -7.5 to +7.8 ps, hold from -5.5 to +5.0 ps and slews from
+  13 to 0 (an earlier version of the script); on the R09 database it found nothing to repair.
+  It is not in the default chain, and its DRT-1231 retry has never been exercised.
 - Hold repair on the global routes puts in about 5,700 buffers, most of them on scan paths
   (R08), which cost 27 ps of setup on the flow's estimate.
 - The ASAP7 technology LEF has no antenna rules, so no antenna repair runs and sign-off's antenna
