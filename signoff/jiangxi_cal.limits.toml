@@ -86,10 +86,19 @@ min = 2.0
 figure = "bench_load_pct"
 min = 80.0
 
+# latency frozen at RTL freeze at 30 cycles (at most 33), held exactly
 [[goal]]
 figure = "bench_latency_cycles"
-max = 33
+min = 30
+max = 30
 
 [[goal]]
 figure = "bench_code_cycles"
 max = 4096
+
+# outline at RTL freeze: 54% starting utilization of the frozen netlist's first
+# synthesis (7,420 um2 of cells with scan flops, 10,666 um2 of macros), 2.5:1,
+# core four rows inside the die
+[[goal]]
+figure = "die_area_um2"
+max = 34400
