@@ -195,6 +195,22 @@ block-figures: $(BLOCK_DB)
 netlist-latency:
 	scripts/netlist_latency.sh $(LATENCY_NETLIST)
 
+# known-risk paths and the ten worst paths on the routed block with sign-off's
+# parasitics, one session a mode and corner (setup at SS, hold at FF)
+RISK_DB ?= $(FLOW_DIR)/07_final.odb
+RISK_SPEF_DIR ?= build/signoff/full/parasitics
+RISK_DIR ?= build/risk_paths
+RISK_RUNS = func_SS func_FF shift_FF
+.PHONY: risk-paths
+risk-paths: $(foreach run,$(RISK_RUNS),$(RISK_DIR)/risk_paths_$(run).txt)
+
+$(RISK_DIR)/risk_paths_%.txt: $(RISK_DB) $(wildcard $(RISK_SPEF_DIR)/*.spef) $(SDC_FUNC) $(SDC_SHIFT) \
+		flow/libraries.tcl scripts/risk_paths.tcl
+	@mkdir -p $(RISK_DIR)
+	DB=$(RISK_DB) SPEF=$(RISK_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef MODE=$(firstword $(subst _, ,$*)) \
+		CORNER=$(lastword $(subst _, ,$*)) OUT=$@ openroad -exit -no_init -threads 2 scripts/risk_paths.tcl \
+		2>&1 | tee $(RISK_DIR)/risk_paths_$*.log | grep -E '^(RISK PATHS|  worst (setup|hold) slack)'; exit $${PIPESTATUS[0]}
+
 FORCE:
 
 # checks of every landing

@@ -1224,10 +1224,31 @@ module jiangxi_cal_tb;
   int sweep_offset = 0;
   logic acked_early = 1'b0;
 
+  real cal_rise_time = 0.0;
+  real cal_rise_period = 0.0;
+
+  always @(posedge clk_cal) begin
+    cal_rise_period = $realtime - cal_rise_time;
+    cal_rise_time = $realtime;
+  end
+
+  // The clocks drift against each other, so a reset counted in clk_cal cycles from the request
+  // would now and then skip the cycle that matters. Every swept access therefore starts at the
+  // same clk_cal phase, well clear of both edges, and the offset moves one cycle a step.
+  task automatic align_to_cal_phase();
+    real phase;
+    do begin
+      @(negedge clk_cfg);
+      phase = $realtime + CFG_PERIOD - cal_rise_time;
+      phase = phase - cal_rise_period * $floor(phase / cal_rise_period);
+    end while (phase < 0.15 * cal_rise_period || phase > 0.35 * cal_rise_period);
+  endtask
+
   task automatic cal_reset_during_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
                                          output logic [31:0] rdata, output logic error);
     int outcome;
     real release_time;
+    align_to_cal_phase();
     fork
       cfg_access(write, address, wdata, rdata, error, outcome);
       begin
@@ -1247,15 +1268,21 @@ module jiangxi_cal_tb;
     wait_cycles(4);
   endtask
 
+  // The first offset puts the reset ahead of the request, which must then run after it.
   task automatic sweep_outcome(input logic effect, inout logic previous, inout int changes);
+    if (sweep_offset == 0 && effect != previous) fail("an access not held back by a reset that came first");
     if (effect != previous) changes = changes + 1;
     previous = effect;
   endtask
+
+  localparam logic [31:0] REF_FLIP_DATA = 32'h0004_0000;
+  localparam logic [6:0] REF_FLIP_CHECK = 7'h21;
 
   task automatic test_reset_cal();
     logic [31:0] rdata;
     logic [31:0] status;
     logic error;
+    logic flipped;
     int outcome;
     int transfer;
     int changes;
@@ -1341,6 +1368,31 @@ module jiangxi_cal_tb;
       if (error || rdata != ref_words[40][31:0])
         fail($sformatf("REF[40] read around a reset at offset %0d gave %h, error %b", sweep_offset, rdata, error));
     end
+
+    // A reference write reaches the macro before its acknowledge. Cut there by the reset, it
+    // runs again with the flips back at zero, so only an acknowledged write leaves them.
+    changes = 0;
+    previous = 1'b0;
+    for (sweep_offset = 0; sweep_offset <= transfer + 8; sweep_offset++) begin
+      set_flips(REF_FLIP_DATA, REF_FLIP_CHECK);
+      cal_reset_during_access(1'b1, REF_BASE + 4 * 41, ref_words[41][31:0], rdata, error);
+      flip_data_now = '0;
+      flip_check_now = '0;
+      if (error) fail("REF[41] write around a clk_cal reset gave cfg_error");
+      read_register(REF_BASE + 4 * 41, rdata);
+      flipped = rdata == (ref_words[41][31:0] ^ REF_FLIP_DATA);
+      if (!flipped && rdata != ref_words[41][31:0])
+        fail($sformatf("REF[41] %h after a reset at offset %0d", rdata, sweep_offset));
+      read_expect(ADDR_REF_CHECK, {25'd0, check_bits(ref_words[41][31:0]) ^ (flipped ? REF_FLIP_CHECK : 7'd0)},
+                  $sformatf("REF_CHECK of REF[41] after a reset at offset %0d", sweep_offset));
+      if (acked_early && !flipped)
+        fail($sformatf("REF[41] write ran again after a reset at offset %0d", sweep_offset));
+      sweep_outcome(flipped, previous, changes);
+    end
+    if (changes != 1 || !previous) fail($sformatf("REF[41] write: outcome changed %0d times over the sweep", changes));
+    set_flips(ref_words[41][63:32], ref_words[41][70:64]);
+    write_register(REF_BASE + 4 * 41, ref_words[41][31:0]);
+    set_flips('0, '0);
 
     expect_reset_registers("after the sweeps");
     program_case_settings();
