@@ -24,6 +24,8 @@ export SYNTH_RTL = $(RTL)
 export SYNTH_NETLIST = $(FLOW_DIR)/synth.v
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+# wall time and peak memory of each stage, for the run record
+MEASURE = /usr/bin/time -f '%e %M' -o
 COMMON = flow/libraries.tcl flow/setup.tcl
 TIMED = $(COMMON) $(SDC_FUNC)
 
@@ -47,7 +49,8 @@ $(FLOW_DIR)/01_synth.key: FORCE
 	$(call stage_key,$(RTL) flow/libraries.tcl flow/synth.tcl,$(SYNTH_PERIOD_PS))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/01_synth.key
-	yosys -c flow/synth.tcl -q -l $(LOG_DIR)/01_synth.log
+	@mkdir -p $(LOG_DIR)
+	$(MEASURE) $(LOG_DIR)/01_synth.time yosys -c flow/synth.tcl -q -l $(LOG_DIR)/01_synth.log
 
 # run-time copy of the reference abstract, with via access at the turned pins
 REFERENCE_LEF = $(FLOW_DIR)/macros/fakeram7_2048x39.lef
@@ -59,37 +62,37 @@ $(FLOW_DIR)/02_floorplan.key: $(FLOW_DIR)/01_synth.key FORCE
 	$(call stage_key,$(COMMON) flow/reference_lef.py flow/scan.tcl flow/pins.tcl flow/floorplan.tcl,,$<)
 
 $(FLOW_DIR)/02_floorplan.odb: $(FLOW_DIR)/02_floorplan.key | $(FLOW_DIR)/synth.v $(REFERENCE_LEF)
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/02_floorplan.log; exit $${PIPESTATUS[0]}
+	$(MEASURE) $(LOG_DIR)/02_floorplan.time $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/02_floorplan.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/03_pdn.key: $(FLOW_DIR)/02_floorplan.key FORCE
 	$(call stage_key,$(COMMON) flow/pdn.tcl,,$<)
 
 $(FLOW_DIR)/03_pdn.odb: $(FLOW_DIR)/03_pdn.key | $(FLOW_DIR)/02_floorplan.odb
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/03_pdn.log; exit $${PIPESTATUS[0]}
+	$(MEASURE) $(LOG_DIR)/03_pdn.time $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/03_pdn.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/04_place.key: $(FLOW_DIR)/03_pdn.key FORCE
 	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/scan.tcl flow/pins.tcl flow/place.tcl,$(PLACE_DENSITY),$<)
 
 $(FLOW_DIR)/04_place.odb: $(FLOW_DIR)/04_place.key | $(FLOW_DIR)/03_pdn.odb
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/04_place.log; exit $${PIPESTATUS[0]}
+	$(MEASURE) $(LOG_DIR)/04_place.time $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/04_place.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/05_cts.key: $(FLOW_DIR)/04_place.key FORCE
 	$(call stage_key,$(TIMED) flow/scan.tcl flow/cts.tcl,,$<)
 
 $(FLOW_DIR)/05_cts.odb: $(FLOW_DIR)/05_cts.key | $(FLOW_DIR)/04_place.odb
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/05_cts.log; exit $${PIPESTATUS[0]}
+	$(MEASURE) $(LOG_DIR)/05_cts.time $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/05_cts.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/06_route.key: $(FLOW_DIR)/05_cts.key FORCE
 	$(call stage_key,$(TIMED) flow/route.tcl,,$<)
 
 $(FLOW_DIR)/06_route.odb: $(FLOW_DIR)/06_route.key | $(FLOW_DIR)/05_cts.odb
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/06_route.log; exit $${PIPESTATUS[0]}
+	$(MEASURE) $(LOG_DIR)/06_route.time $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/06_route.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/07_final.key: $(FLOW_DIR)/06_route.key FORCE
 	$(call stage_key,$(TIMED) flow/finish.tcl,,$<)
 
 $(FLOW_DIR)/07_final.odb: $(FLOW_DIR)/07_final.key | $(FLOW_DIR)/06_route.odb
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/07_final.log; exit $${PIPESTATUS[0]}
+	$(MEASURE) $(LOG_DIR)/07_final.time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/07_final.log; exit $${PIPESTATUS[0]}
 
 # ECO on the routed database: repair on extracted parasitics and reroute only the
 # changed nets. Not part of the default chain, since R09 signed off without it.
@@ -100,7 +103,7 @@ $(FLOW_DIR)/06_eco.key: $(FLOW_DIR)/06_route.key FORCE
 	$(call stage_key,$(TIMED) flow/eco.tcl,,$<)
 
 $(FLOW_DIR)/06_eco.odb: $(FLOW_DIR)/06_eco.key | $(FLOW_DIR)/06_route.odb
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/06_eco.log; exit $${PIPESTATUS[0]}
+	$(MEASURE) $(LOG_DIR)/06_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/06_eco.log; exit $${PIPESTATUS[0]}
 
 # GDS, streamed by KLayout with the platform's layer map and the kit's cell layouts
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -115,7 +118,7 @@ $(FLOW_DIR)/klayout.lyt: $(REFERENCE_LEF)
 
 # The SRAMs have no layout in the kit, so their cells stay empty in the stream.
 $(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=jiangxi_cal -rd in_def=$(FLOW_DIR)/07_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(MEASURE) $(LOG_DIR)/08_gds.time klayout -zz -rd design_name=jiangxi_cal -rd in_def=$(FLOW_DIR)/07_final.def \
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/08_gds.log; exit $${PIPESTATUS[0]}
@@ -210,6 +213,16 @@ $(RISK_DIR)/risk_paths_%.txt: $(RISK_DB) $(wildcard $(RISK_SPEF_DIR)/*.spef) $(S
 	DB=$(RISK_DB) SPEF=$(RISK_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef MODE=$(firstword $(subst _, ,$*)) \
 		CORNER=$(lastword $(subst _, ,$*)) OUT=$@ openroad -exit -no_init -threads 2 scripts/risk_paths.tcl \
 		2>&1 | tee $(RISK_DIR)/risk_paths_$*.log | grep -E '^(RISK PATHS|  worst (setup|hold) slack)'; exit $${PIPESTATUS[0]}
+
+# clock figures on the routed block with sign-off's parasitics, one session a corner
+CLOCK_CORNERS = SS TT FF
+.PHONY: clock-report
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(RISK_DIR)/clocks_$(corner).txt)
+
+$(RISK_DIR)/clocks_%.txt: $(RISK_DB) $(wildcard $(RISK_SPEF_DIR)/*.spef) $(SDC_FUNC) flow/libraries.tcl scripts/clock_report.tcl
+	@mkdir -p $(RISK_DIR)
+	DB=$(RISK_DB) SPEF=$(RISK_SPEF_DIR)/$*.spef CORNER=$* OUT=$@ openroad -exit -no_init -threads 2 scripts/clock_report.tcl \
+		2>&1 | tee $(RISK_DIR)/clocks_$*.log | grep -E '^(CLOCK REPORT|  clk_|  port)'; exit $${PIPESTATUS[0]}
 
 FORCE:
 

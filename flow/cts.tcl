@@ -51,20 +51,77 @@ foreach {pin root} $macro_clocks {
     puts "cts: [[$pin getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
+# clock entry
+# The port's own driver reached the tree's first buffers over 150 um of wire
+# (168 ps at SS, R09), so a large buffer right under each clock pin now drives
+# that trunk. The tree below is unchanged, and every sink moves by the same delay.
+proc clock_entry {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set trunk [odb::dbNet_create $block ${port}_trunk]
+    $trunk setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $trunk
+    }
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master ${port}_entry]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $trunk
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    $buffer setLocation $x [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    return [$buffer getName]
+}
+foreach clock {clk_cal clk_cfg} {
+    puts "cts: [clock_entry $clock] drives ${clock}_trunk"
+}
+global_connect
+
 # port budgets now follow the tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
 report_clock_skew
 
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# mean clock arrival at the registers behind fft_* and ahead of est_*
+proc port_register_mean {} {
+    set clock_pins {}
+    foreach path [find_timing_paths -from [get_ports fft_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        lappend clock_pins [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
+    }
+    foreach path [find_timing_paths -to [get_ports est_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set register [get_cells -of_objects [get_property $path startpoint]]
+        lappend clock_pins [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
+    }
+    set total 0.0
+    foreach pin $clock_pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    puts "cts: [llength $clock_pins] port registers on fft_* and est_*"
+    return [expr {$total / max(1, [llength $clock_pins])}]
+}
+set target [port_register_mean]
+puts "cts: port registers' mean clock arrival [format %.1f $target] ps (SS, late)"
+puts "cts: scan chains reordered by leaf, [scan_reorder $report_dir/scan_stitch.txt $report_dir/scan_chains.txt $target]"
+estimate_parasitics -placement
+
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# The kit's delay cells give the most hold delay for their area, but the
+# platform's list bars them with every *xp* cell, so they are allowed here only.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0 -allow_setup_violations
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 save_stage 05_cts

@@ -18,7 +18,7 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_block_pins
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-set lengths [scan_stitch 8 DLLx1_ASAP7_75t_L $report_dir/scan_chains.txt]
+set lengths [scan_stitch 8 DLLx1_ASAP7_75t_L $report_dir/scan_stitch.txt]
 puts "place: scan chains of $lengths flops"
 
 # scan_en is held by case analysis in the functional SDC, which hides its 9,400

@@ -31,7 +31,10 @@ repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 15 -skip_pin_swap
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 20 -allow_setup_violations
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

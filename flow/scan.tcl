@@ -67,23 +67,22 @@ proc net_driver {net} {
     return ""
 }
 
-proc scan_stitch {chains lockup_master report} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    set core [$block getCoreArea]
-    set asynchronous_ports {rst_cal_n rst_cfg_n}
-
-    # flops and their clock ports
+# scan flops and the clock port of each
+proc scan_flops {} {
     set flops {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set domain [scan_domain [$inst findITerm CLK]]
         if {$domain eq ""} { error "scan: no clock port reaches [$inst getName]" }
         dict set flops $inst $domain
     }
+    return $flops
+}
 
-    # A synchronizer's first stage is chained straight into its second, so that it
-    # feeds nothing else and no chain can end on it.
+# A synchronizer's first stage is chained straight into its second, so that it
+# feeds nothing else and no chain can end on it.
+proc scan_followers {flops} {
+    set asynchronous_ports {rst_cal_n rst_cfg_n}
     set follower {}
     dict for {inst domain} $flops {
         set net [[$inst findITerm D] getNet]
@@ -109,9 +108,10 @@ proc scan_stitch {chains lockup_master report} {
         set net [[$inst findITerm QN] getNet]
         set second ""
         for {set depth 0} {$depth < 4 && $net ne "NULL" && $second eq ""} {incr depth} {
+            # scan inputs aside, so that stitched chains read the same
             set loads {}
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} { lappend loads $iterm }
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { lappend loads $iterm }
             }
             if {[llength $loads] != 1} break
             set load [lindex $loads 0]
@@ -131,6 +131,16 @@ proc scan_stitch {chains lockup_master report} {
         }
         dict set follower $inst $second
     }
+    return $follower
+}
+
+proc scan_stitch {chains lockup_master report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set core [$block getCoreArea]
+    set flops [scan_flops]
+
+    set follower [scan_followers $flops]
     set second_stages [dict values $follower]
 
     # order each domain along the curve, a synchronizer pair as one unit
@@ -223,4 +233,157 @@ proc scan_stitch {chains lockup_master report} {
     }
     close $file
     return [lmap chain $members { llength $chain }]
+}
+
+# Once the tree is built, each chain is reordered so that flops on one leaf net
+# follow each other. A link inside a leaf has no skew and rarely needs hold delay,
+# where links between leaves took most of the hold buffers (R09). Membership,
+# synchronizer pairs and lockup latches stay as stitched. The scan ports make the
+# chain ends port registers, so each run starts and ends on the leaves whose
+# clock arrival lies nearest the target, the mean of the other port registers.
+proc scan_reorder {stitched report target} {
+    set block [ord::get_db_block]
+    set flops [scan_flops]
+    set follower [scan_followers $flops]
+    set by_name {}
+    dict for {inst domain} $flops { dict set by_name [$inst getName] $inst }
+
+    set chains {}
+    set handle [open $stitched]
+    foreach line [split [read $handle] \n] {
+        # database names carry backslashes, so the line is split, not read as a list
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 3} continue
+        lassign $fields chain kind name
+        dict lappend chains $chain [list $kind $name]
+    }
+    close $handle
+
+    set file [open $report w]
+    set leaf_links {0 0}
+    set vacated {}
+    dict for {chain entries} $chains {
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: chain $chain has no ports" }
+
+        # the new order, run by run between lockup latches
+        set order {}
+        set run {}
+        foreach entry [concat $entries {{end -}}] {
+            lassign $entry kind name
+            if {$kind ni {lockup end}} {
+                lappend run [dict get $by_name $name]
+                continue
+            }
+            lappend order {*}[scan_leaf_order $run $follower $target]
+            set run {}
+            if {$kind eq "lockup"} { lappend order [$block findInst $name] }
+        }
+        lassign $leaf_links before after
+        set leaf_links [list [expr {$before + [scan_leaf_links [lmap entry $entries { $block findInst [lindex $entry 1] }]]}] \
+            [expr {$after + [scan_leaf_links $order]}]]
+
+        # the chain's own ends: the net into its first scan input, and the pin
+        # (output buffer or port) that its last flop drives
+        set first [dict get $by_name [lindex $entries 0 1]]
+        set start [[$first findITerm SI] getNet]
+        set end_driver [net_driver [$scan_out getNet]]
+        set end_pin ""
+        if {$end_driver ne "" && [string match BUF* [[[$end_driver getInst] getMaster] getName]]} {
+            set end_pin [[$end_driver getInst] findITerm A]
+        }
+
+        set previous $start
+        foreach inst $order {
+            set data [expr {[$inst findITerm SI] ne "NULL" ? "SI" : "D"}]
+            set pin [$inst findITerm $data]
+            if {[$pin getNet] ne "NULL"} { lappend vacated [$pin getNet] }
+            $pin disconnect
+            $pin connect $previous
+            set previous [[$inst findITerm [expr {$data eq "SI" ? "QN" : "Q"}]] getNet]
+            if {$data eq "SI"} {
+                puts $file "$chain [dict get $flops $inst] [$inst getName]"
+            } else {
+                puts $file "$chain lockup [$inst getName]"
+            }
+        }
+        if {$end_pin ne ""} {
+            lappend vacated [$end_pin getNet]
+            $end_pin disconnect
+            $end_pin connect $previous
+        } else {
+            $scan_out connect $previous
+        }
+    }
+    close $file
+    set removed [scan_sweep [lsort -unique $vacated]]
+    return [list links_in_leaf_before [lindex $leaf_links 0] after [lindex $leaf_links 1] buffers_removed $removed]
+}
+
+# stitched order within a run, grouped by leaf net in order of first appearance,
+# with a synchronizer pair kept as one unit
+proc scan_leaf_order {run follower target} {
+    set groups {}
+    set arrivals {}
+    for {set index 0} {$index < [llength $run]} {incr index} {
+        set inst [lindex $run $index]
+        set unit [list $inst]
+        if {[dict exists $follower $inst] && [lindex $run $index+1] eq [dict get $follower $inst]} {
+            lappend unit [lindex $run [incr index]]
+        }
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $groups $leaf]} {
+            dict set arrivals $leaf [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        }
+        dict lappend groups $leaf {*}$unit
+    }
+
+    # the run's ends on the leaves nearest the target
+    set ranked [lsort -real -index 1 [lmap {leaf arrival} $arrivals { list $leaf [expr {abs($arrival - $target)}] }]]
+    set first [lindex $ranked 0 0]
+    set last [lindex $ranked 1 0]
+    set order [dict get $groups $first]
+    dict for {leaf members} $groups {
+        if {$leaf ni [list $first $last]} { lappend order {*}$members }
+    }
+    if {$last ne ""} { lappend order {*}[dict get $groups $last] }
+    return $order
+}
+
+proc scan_leaf_links {order} {
+    set count 0
+    set previous ""
+    foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf eq $previous} { incr count }
+        set previous $leaf
+    }
+    return $count
+}
+
+# buffers and inverters left without loads by the new links, traced back from
+# the nets that the scan inputs left
+proc scan_sweep {nets} {
+    set removed 0
+    set destroyed {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $destroyed $net] || [llength [$net getBTerms]] > 0} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads > 0} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        dict set destroyed $net 1
+        incr removed
+        if {$input ne "NULL"} { lappend nets $input }
+    }
+    return $removed
 }

@@ -8,7 +8,8 @@ step() {
     local name=$1
     shift
     echo "=== $name"
-    if "$@"; then
+    mkdir -p build/step_times
+    if /usr/bin/time -f '%e %M' -o "build/step_times/$name.time" "$@"; then
         passed=$((passed + 1))
         echo "=== $name: passed"
     else
