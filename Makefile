@@ -19,7 +19,11 @@ SYNTH_PERIOD_PS ?= 813.8
 # placement
 PLACE_DENSITY ?= 0.55
 
-export FLOW_HOME THREADS FLOW_DIR REPORT_DIR SDC_FUNC SDC_SHIFT SYNTH_PERIOD_PS PLACE_DENSITY
+# ECO: slack below these margins (ps) on extracted parasitics is repaired
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
+export FLOW_HOME THREADS FLOW_DIR REPORT_DIR SDC_FUNC SDC_SHIFT SYNTH_PERIOD_PS PLACE_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export SYNTH_RTL = $(RTL)
 export SYNTH_NETLIST = $(FLOW_DIR)/synth.v
 
@@ -88,19 +92,19 @@ $(FLOW_DIR)/06_route.key: $(FLOW_DIR)/05_cts.key FORCE
 $(FLOW_DIR)/06_route.odb: $(FLOW_DIR)/06_route.key | $(FLOW_DIR)/05_cts.odb
 	$(MEASURE) $(LOG_DIR)/06_route.time $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/06_route.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/07_final.key: $(FLOW_DIR)/06_route.key FORCE
-	$(call stage_key,$(TIMED) flow/finish.tcl,,$<)
+$(FLOW_DIR)/07_final.key: $(FLOW_DIR)/06_eco.key FORCE
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/final_report.tcl flow/finish.tcl,,$<)
 
-$(FLOW_DIR)/07_final.odb: $(FLOW_DIR)/07_final.key | $(FLOW_DIR)/06_route.odb
+$(FLOW_DIR)/07_final.odb: $(FLOW_DIR)/07_final.key | $(FLOW_DIR)/06_eco.odb
 	$(MEASURE) $(LOG_DIR)/07_final.time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/07_final.log; exit $${PIPESTATUS[0]}
 
 # ECO on the routed database: repair on extracted parasitics and reroute only the
-# changed nets. Not part of the default chain, since R09 signed off without it.
+# changed nets. With nothing to repair it passes the routed database on unchanged.
 .PHONY: eco
 eco: $(FLOW_DIR)/06_eco.odb
 
 $(FLOW_DIR)/06_eco.key: $(FLOW_DIR)/06_route.key FORCE
-	$(call stage_key,$(TIMED) flow/eco.tcl,,$<)
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/final_report.tcl flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$<)
 
 $(FLOW_DIR)/06_eco.odb: $(FLOW_DIR)/06_eco.key | $(FLOW_DIR)/06_route.odb
 	$(MEASURE) $(LOG_DIR)/06_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/06_eco.log; exit $${PIPESTATUS[0]}

@@ -80,8 +80,12 @@ foreach clock {clk_cal clk_cfg} {
 }
 global_connect
 
-# port budgets now follow the tree
+# Port budgets now follow the tree. The SDC picks the register that each port
+# delay counts from by its clock arrival, so it is read again once the wires
+# have a load.
 set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 

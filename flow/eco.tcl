@@ -1,8 +1,83 @@
 # ECO on the routed block: repair on extracted parasitics, then legalize and reroute only what changed
 source [file dirname [info script]]/setup.tcl
 
+set script_dir [file dirname [file normalize [info script]]]
+set start_time [clock seconds]
+proc report_step {step} {
+    puts "eco: $step, [expr {[clock seconds] - $::start_time}] s from start"
+}
+
+# Slack below these margins (ps) on extracted parasitics is repaired.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+# extraction and timing of a database, as in the final report
+proc timing_report {database name} {
+    global report_dir script_dir
+    set ::env(REPORT_DB) $database
+    set ::env(REPORT_SPEF) [file rootname $database].spef
+    set ::env(REPORT_NAME) $name
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script_dir/final_report.tcl >@ stdout 2>@ stderr
+    set results [dict create]
+    foreach {corner mode} {ss func ff func ss shift ff shift} {
+        set handle [open $report_dir/${name}_${mode}_$corner.tsv]
+        foreach line [split [string trimright [read $handle]] \n] {
+            set fields [split $line \t]
+            dict set results $corner $mode [lindex $fields 0] [lrange $fields 1 end]
+        }
+        close $handle
+    }
+    return $results
+}
+
+# misses by the repair that they need (setup, hold or limits), a line each
+proc misses {results} {
+    global setup_margin hold_margin
+    set found {}
+    dict for {corner modes} $results {
+        dict for {mode fields} $modes {
+            foreach {check margin} [list setup $setup_margin hold $hold_margin] {
+                lassign [dict get $fields $check] wns tns count endpoint
+                if {$wns < $margin} { dict lappend found $check "$check $wns ps at $corner in $mode against a margin of $margin ps, $count endpoints below 0 ps, worst $endpoint" }
+            }
+            foreach kind {slew capacitance} {
+                lassign [dict get $fields $kind] slack count pin
+                if {$count > 0} { dict lappend found limits "max $kind at $corner in $mode: $count pins, worst $pin ($slack)" }
+            }
+        }
+    }
+    return $found
+}
+
+# misses before
+set before [timing_report $flow_dir/06_route.odb eco_before]
+set misses_before [misses $before]
+report_step "misses before the ECO reported"
+
+# Nothing to repair: the routed database passes on as it is, byte for byte.
+if {[dict size $misses_before] == 0} {
+    file copy -force $flow_dir/06_route.odb $flow_dir/06_eco.odb
+    file mtime $flow_dir/06_eco.odb [clock seconds]
+    set handle [open $report_dir/eco_summary.txt w]
+    puts $handle "# flow/eco.tcl: no change"
+    puts $handle "No setup slack below $setup_margin ps, no hold slack below $hold_margin ps and no slew or capacitance violation at SS or FF in either mode on extracted parasitics (eco_before_summary.txt)."
+    puts $handle "06_eco.odb is a copy of 06_route.odb, unchanged."
+    close $handle
+    puts "eco: nothing violates on extracted parasitics, 06_eco.odb is 06_route.odb unchanged"
+    exit 0
+}
+dict for {repair lines} $misses_before {
+    foreach line $lines { puts "eco: to repair: $line" }
+}
+
 load_views
 read_db $flow_dir/06_route.odb
+
+# The SDC picks the registers that its port delays count from by their clock
+# arrival, so the SPEF is read first. This session holds both corners for the
+# repair, and its port paths read up to 1.5 ps off the one-corner sessions of
+# the report (R09), so the repair aims 5 ps above each margin.
+foreach corner {ss ff} { read_spef -corner $corner $flow_dir/06_route.spef }
 set ::clock_tree_built 1
 read_constraints
 set_flow_dont_use
@@ -16,22 +91,6 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 
 set block [ord::get_db_block]
-set start_time [clock seconds]
-proc report_step {step} {
-    puts "eco: $step, [expr {[clock seconds] - $::start_time}] s from start"
-}
-
-proc report_misses {stage} {
-    global report_dir
-    report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded > $report_dir/eco_${stage}_setup.txt
-    report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $report_dir/eco_${stage}_hold.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_${stage}_limits.txt
-    return [dict create \
-        setup_wns [sta::worst_slack -max -scene ss] setup_tns [sta::total_negative_slack -max -scene ss] \
-        hold_wns [sta::worst_slack -min -scene ff] hold_tns [sta::total_negative_slack -min -scene ff] \
-        hold_ss_wns [sta::worst_slack -min -scene ss] \
-        slews [sta::max_slew_violation_count] caps [sta::max_capacitance_violation_count]]
-}
 
 # router markers as type, layer and box, so that old and new can be matched
 proc router_markers {} {
@@ -69,27 +128,7 @@ proc layout_of {master} {
     return $layout
 }
 
-# misses before
-# Extraction rewrites the wires that it measures, and the router then found
-# shorts and broken nets all over the block. The routed database is therefore
-# extracted in a session of its own, and this one keeps its wires untouched.
-# The platform has one set of extraction rules, so both corners read one SPEF.
-set extraction [string map [list @database $flow_dir/06_route.odb @rules $platform_dir/rcx_patterns.rules @spef $flow_dir/06_route.spef] {
-    if {[catch {
-        read_db @database
-        extract_parasitics -ext_model_file @rules
-        write_spef @spef
-    } message]} {
-        puts "eco: extraction failed: $message"
-        exit 1
-    }
-}]
-file delete $flow_dir/06_route.spef
-exec -ignorestderr openroad -no_init -no_splash -exit << $extraction >@ stdout
-foreach corner {ss ff} { read_spef -corner $corner $flow_dir/06_route.spef }
-set before [report_misses before]
 set markers_before [router_markers]
-report_step "misses before the ECO reported"
 
 # snapshot of cells and connections
 remove_fillers
@@ -102,13 +141,21 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set nets_before [$net getName] [net_pins $net] }
 }
 
-# repair
+# repair, only of what misses
+# The repair times the functional mode only, so a hold miss of the shift mode
+# alone is reported after the ECO but not repaired.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 5
+if {[dict exists $misses_before limits]} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+if {[dict exists $misses_before setup]} {
+    unset_dont_use $slvt_cells
+    repair_timing -setup -setup_margin [expr {$setup_margin + 5}] -skip_pin_swap
+    set_dont_use $slvt_cells
+}
+if {[dict exists $misses_before hold]} {
+    repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
+}
 report_step "repair done"
 
 # legalize the new and resized cells only
@@ -214,32 +261,37 @@ close $handle
 set unrouted [expr {![design_is_routed -verbose]}]
 set failed [expr {$added_markers > 0 || $unrouted}]
 
-# The database is saved ahead of extraction, which rewrites its wires.
 save_stage [expr {$failed ? "06_eco_failed" : "06_eco"}]
-
-# misses after
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/06_eco.spef
-foreach corner {ss ff} { read_spef -corner $corner $flow_dir/06_eco.spef }
-set after [report_misses after]
-report_step "misses after the ECO reported"
-
-set handle [open $report_dir/eco_summary.txt w]
-puts $handle "# flow/eco.tcl: misses of the routed block before and after the ECO, on extracted parasitics"
-puts $handle [format "%-28s %12s %12s" "" before after]
-foreach {label key} {"setup WNS at ss (ps)" setup_wns "setup TNS at ss (ps)" setup_tns
-                     "hold WNS at ff (ps)" hold_wns "hold TNS at ff (ps)" hold_tns "hold WNS at ss (ps)" hold_ss_wns} {
-    puts $handle [format "%-28s %12.1f %12.1f" $label [dict get $before $key] [dict get $after $key]]
-}
-puts $handle [format "%-28s %12d %12d" "max slew violations" [dict get $before slews] [dict get $after slews]]
-puts $handle [format "%-28s %12d %12d" "max cap violations" [dict get $before caps] [dict get $after caps]]
-puts $handle [format "%-28s %12d %12d" "router markers" [llength $markers_before] [llength $markers_after]]
-puts $handle [format "%-28s %12s %12d" "  at new positions" "" [llength $moved_markers]]
-puts $handle "[llength $changed_cells] new or resized cells, [llength $ripped_nets] nets routed again"
-puts $handle [report_vt_mix]
-close $handle
-puts [read [set handle [open $report_dir/eco_summary.txt]]][close $handle]
-
 if {$failed} {
     error "eco: [llength $markers_after] router markers against [llength $markers_before] before, unrouted nets: $unrouted, database kept as 06_eco_failed.odb"
 }
+
+# misses after
+set after [timing_report $flow_dir/06_eco.odb eco_after]
+set misses_after [misses $after]
+report_step "misses after the ECO reported"
+
+set handle [open $report_dir/eco_summary.txt w]
+puts $handle "# flow/eco.tcl: the routed block before and after the ECO, on extracted parasitics (eco_before_summary.txt, eco_after_summary.txt)"
+puts $handle [format "%-34s %12s %12s" "" before after]
+foreach {check corner mode} {setup ss func setup ss shift hold ff func hold ff shift hold ss func hold ss shift} {
+    foreach {label field} {WNS 0 TNS 1} {
+        puts $handle [format "%-34s %12.2f %12.2f" "$check $label at $corner in $mode (ps)" \
+            [lindex [dict get $before $corner $mode $check] $field] [lindex [dict get $after $corner $mode $check] $field]]
+    }
+}
+foreach kind {slew capacitance} {
+    foreach corner {ss ff} {
+        puts $handle [format "%-34s %12d %12d" "max $kind violations at $corner" \
+            [lindex [dict get $before $corner func $kind] 1] [lindex [dict get $after $corner func $kind] 1]]
+    }
+}
+puts $handle [format "%-34s %12d %12d" "router markers" [llength $markers_before] [llength $markers_after]]
+puts $handle [format "%-34s %12s %12d" "  at new positions" "" [llength $moved_markers]]
+puts $handle "[llength $changed_cells] new or resized cells, [llength $ripped_nets] nets routed again"
+puts $handle [report_vt_mix]
+dict for {repair lines} $misses_after {
+    foreach line $lines { puts $handle "still missing: $line" }
+}
+close $handle
+puts [read [set handle [open $report_dir/eco_summary.txt]]][close $handle]

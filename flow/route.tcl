@@ -19,21 +19,33 @@ set_global_routing_layer_adjustment M4-M7 0.2
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The SDC picks the register that each port delay counts from by its clock
+# arrival, so it is read again once the wires have a load. Read ahead of them,
+# port paths moved by up to 16 ps against extraction (R09).
+read_constraints
+estimate_parasitics -global_routing
 puts "route: after global route, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # repair on the global routes, then route the changed nets again
-# Extracted wires came out slower than the global-route estimate: slews up to 31%
-# over the limit on long register-window nets, setup 8 ps short on a read-back path
-# and hold 6 ps short at fit-word inputs (R07). With these margins sign-off found no
-# setup or hold miss (R08), although the 5,749 hold buffers left setup at -11.9 ps on
-# the global-route estimate.
+# The margins come from the R09 database, timed at every endpoint on this
+# estimate and on its extracted parasitics, one corner a session (R11).
+# Setup at SS: of the 715 endpoints within 50 ps of zero, extraction took at
+# most 3.5 ps, except at six register read-back endpoints that lost up to
+# 24 ps, so 10 ps, and the ECO stage repairs what is left.
+# Hold at FF: of the 8,300 endpoints within 30 ps of zero, extraction took
+# 6.4 ps at the worst 1% and 15.6 ps at the worst one. A margin of 8 ps covers
+# the 1%, and the ECO stage repairs the tail on extracted parasitics, which
+# costs far fewer cells than a margin for the worst endpoint.
+# Slew: extraction added up to 27% of the limit, and R07 saw slews 31% over the
+# limit without a margin. Capacitance: extraction added at most 10%.
 repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 15 -skip_pin_swap
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 set_dont_use $slvt_cells
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 8 -allow_setup_violations
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
