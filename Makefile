@@ -131,24 +131,42 @@ $(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
 final: $(FLOW_DIR)/07_final.odb
 gds: $(FLOW_DIR)/jiangxi_cal.gds
 
+# the flow's final figures against a sign-off run's, as a table
+SIGNOFF_RUN ?= build/signoff/full
+.PHONY: flow-vs-signoff parasitics-gap
+flow-vs-signoff: $(FLOW_DIR)/07_final.odb
+	python3 scripts/flow_vs_signoff.py $(REPORT_DIR)/final $(SIGNOFF_RUN) $(REPORT_DIR)/flow_vs_signoff.rst
+
+# the global-route estimate against extraction at every endpoint, for the route stage's margins
+parasitics-gap: $(FLOW_DIR)/06_route.odb
+	REPORT_DB=$(FLOW_DIR)/06_groute.odb REPORT_NAME=groute REPORT_ESTIMATE=global_route REPORT_ENDPOINTS=1 \
+		$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOG_DIR)/parasitics_gap_groute.log; exit $${PIPESTATUS[0]}
+	REPORT_DB=$(FLOW_DIR)/06_route.odb REPORT_SPEF=$(FLOW_DIR)/06_route.spef REPORT_NAME=routed REPORT_ENDPOINTS=1 \
+		$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOG_DIR)/parasitics_gap_routed.log; exit $${PIPESTATUS[0]}
+	python3 scripts/parasitics_gap.py $(REPORT_DIR)/groute $(REPORT_DIR)/routed | tee $(REPORT_DIR)/parasitics_gap.txt; exit $${PIPESTATUS[0]}
+
 # hand-off views, one openroad session a view, corner or mode
 VIEW_DB ?= $(FLOW_DIR)/07_final.odb
+VIEW_DEF ?= $(basename $(VIEW_DB)).def
+VIEW_GDS ?= $(FLOW_DIR)/jiangxi_cal.gds
 VIEW_DIR ?= $(FLOW_DIR)/views
 VIEW_CORNERS = ss ff
 VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jiangxi_cal_$(corner).spef)
+VIEW_SDC_FUNC = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jiangxi_cal_func_$(corner).sdc)
+VIEW_SDC_SHIFT = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jiangxi_cal_shift_$(corner).sdc)
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jiangxi_cal_$(corner).lib)
-VIEW_SDC = $(foreach mode,func shift,$(VIEW_DIR)/jiangxi_cal_$(mode).sdc)
-VIEWS = $(VIEW_DIR)/jiangxi_cal.lef $(VIEW_DIR)/jiangxi_cal.v $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+VIEW_LIBERTY_MIN = $(VIEW_LIBERTY:.lib=_min.lib)
+VIEWS = $(VIEW_GDS) $(VIEW_DIR)/jiangxi_cal.lef $(VIEW_DIR)/jiangxi_cal.v $(VIEW_DIR)/jiangxi_cal_phys.v \
+	$(VIEW_SPEF) $(VIEW_SDC_FUNC) $(VIEW_SDC_SHIFT) $(VIEW_LIBERTY) $(VIEW_LIBERTY_MIN)
 VIEW_RUN = DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl
 
-.PHONY: views
+.PHONY: views check-views
 views: $(VIEWS)
 
 $(VIEW_DIR)/jiangxi_cal.lef: $(VIEW_DB) $(COMMON) flow/views.tcl
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	VIEW=lef $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_lef.log; exit $${PIPESTATUS[0]}
 
-# jiangxi_cal_phys.v comes from the same session
 $(VIEW_DIR)/jiangxi_cal.v: $(VIEW_DB) $(COMMON) flow/views.tcl
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	VIEW=netlist $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_netlist.log; exit $${PIPESTATUS[0]}
@@ -157,14 +175,52 @@ $(VIEW_SPEF): $(VIEW_DIR)/jiangxi_cal_%.spef: $(VIEW_DB) $(COMMON) flow/views.tc
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	VIEW=spef CORNER=$* $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_spef_$*.log; exit $${PIPESTATUS[0]}
 
-$(VIEW_LIBERTY): $(VIEW_DIR)/jiangxi_cal_%.lib: $(VIEW_DIR)/jiangxi_cal_%.spef $(SDC_FUNC)
+# The functional SDC of a corner also gives the input slews for that corner's timing model.
+$(VIEW_SDC_FUNC): $(VIEW_DIR)/jiangxi_cal_func_%.sdc: $(VIEW_DIR)/jiangxi_cal_%.spef $(SDC_FUNC) $(COMMON) flow/views.tcl
+	VIEW=sdc MODE=func CORNER=$* $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_sdc_func_$*.log; exit $${PIPESTATUS[0]}
+
+$(VIEW_SDC_SHIFT): $(VIEW_DIR)/jiangxi_cal_shift_%.sdc: $(VIEW_DIR)/jiangxi_cal_%.spef $(SDC_SHIFT) $(COMMON) flow/views.tcl
+	VIEW=sdc MODE=shift CORNER=$* $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_sdc_shift_$*.log; exit $${PIPESTATUS[0]}
+
+$(VIEW_LIBERTY): $(VIEW_DIR)/jiangxi_cal_%.lib: $(VIEW_DIR)/jiangxi_cal_func_%.sdc $(VIEW_DIR)/jiangxi_cal_%.spef \
+		$(SDC_FUNC) $(COMMON) flow/views.tcl
 	VIEW=liberty CORNER=$* $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_liberty_$*.log; exit $${PIPESTATUS[0]}
 
-$(VIEW_DIR)/jiangxi_cal_func.sdc: $(VIEW_SPEF) $(SDC_FUNC)
-	VIEW=sdc MODE=func $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_sdc_func.log; exit $${PIPESTATUS[0]}
+# written in the session of the file they depend on
+$(VIEW_DIR)/jiangxi_cal_phys.v: $(VIEW_DIR)/jiangxi_cal.v
+$(VIEW_LIBERTY_MIN): $(VIEW_DIR)/jiangxi_cal_%_min.lib: $(VIEW_DIR)/jiangxi_cal_%.lib
+$(VIEW_DIR)/jiangxi_cal_phys.v $(VIEW_LIBERTY_MIN):
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 
-$(VIEW_DIR)/jiangxi_cal_shift.sdc: $(VIEW_SPEF) $(SDC_SHIFT)
-	VIEW=sdc MODE=shift $(VIEW_RUN) 2>&1 | tee $(LOG_DIR)/views_sdc_shift.log; exit $${PIPESTATUS[0]}
+# every view read back by its own reader
+check-views: $(VIEWS)
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --def $(VIEW_DEF) --gds $(VIEW_GDS) \
+		--sdc func=$(SDC_FUNC) --sdc shift=$(SDC_SHIFT) --work $(REPORT_DIR)/check_views
+
+# The Liberty views against sign-off's timing of the same ports, and the
+# integration notes' figures. Both write files under doc/ that name the run.
+SIGNOFF_OUT ?= build/signoff/full
+FIGURES_RUN ?= R09
+COMPARE_DIR ?= $(REPORT_DIR)/liberty_compare
+.PHONY: liberty-compare integration-figures
+liberty-compare: $(VIEW_LIBERTY) $(VIEW_LIBERTY_MIN) $(VIEW_DIR)/jiangxi_cal.v
+	@mkdir -p $(COMPARE_DIR)
+	set -e; for corner in SS FF; do for context in signed ideal; do \
+		CONTEXT=$$context ROLE=signoff DB=$(VIEW_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) CORNER=$$corner OUT=$(COMPARE_DIR) \
+			$(OPENROAD) scripts/liberty_compare.tcl > $(COMPARE_DIR)/signoff_$${context}_$$corner.log 2>&1 \
+			|| { tail -5 $(COMPARE_DIR)/signoff_$${context}_$$corner.log; exit 1; }; \
+		CONTEXT=$$context ROLE=model VIEW_DIR=$(VIEW_DIR) CORNER=$$corner OUT=$(COMPARE_DIR) \
+			sta -no_init -exit scripts/liberty_compare.tcl > $(COMPARE_DIR)/model_$${context}_$$corner.log 2>&1 \
+			|| { tail -5 $(COMPARE_DIR)/model_$${context}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON_EXE) scripts/liberty_table.py --views $(VIEW_DIR) --work $(COMPARE_DIR) --sdc $(SDC_FUNC) \
+		--run $(FIGURES_RUN) --out doc/liberty_comparison.rst
+
+SCAN_REPORT ?= $(REPORT_DIR)/scan_chains.txt
+LATENCY_LOG ?= build/netlist_latency/run.log
+integration-figures: $(VIEW_DIR)/jiangxi_cal.lef $(VIEW_LIBERTY)
+	$(PYTHON_EXE) scripts/integration_figures.py --views $(VIEW_DIR) --signoff $(SIGNOFF_OUT) --sdc $(SDC_FUNC) \
+		--scan $(SCAN_REPORT) --latency $(LATENCY_LOG) --def $(VIEW_DEF) --run $(FIGURES_RUN) --out doc/integration_figures.inc
 
 # checks and pictures of a stage's database
 CHECK_DB ?= $(FLOW_DIR)/04_place.odb
@@ -235,6 +291,8 @@ FORCE:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off from the sources to GDS; RECORD=1 renews runs/signoff.csv
+# the whole sign-off from the sources to GDS; RECORD=1 renews runs/signoff.csv, and
+# RUN_NAME names the run in the generated documents
+RUN_NAME ?= latest
 signoff:
-	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) RUN_NAME=$(RUN_NAME) scripts/signoff.sh
