@@ -84,6 +84,26 @@ The grid's halo around the turned references is 1 um, inside the rows' 2 um keep
 core's M5 straps reach the first rail beside each reference. With 2 um that rail had no via and
 drew its current along 150 um of M1 and M2 (3.4% drop, run R07).
 
+Clock tree and scan chains
+--------------------------
+
+Each clock pin feeds a ``BUFx16f`` placed right under it (``clk_cal_entry``, ``clk_cfg_entry``),
+which drives the trunk to the tree. Without it the port's own driver had to charge some 150 um
+of wire to the tree's first buffers, which took 168 ps at SS with a 170 ps slew (run R10). The
+tree uses LVT buffers up to ``BUFx12f`` with leaves of at most 12 sinks over 15 um, and the
+SRAM clock pins hang on the nearest register leaf, so that the memories are clocked with the
+flops around them.
+
+The chains are stitched along a Hilbert curve after placement, eight of 1,174 or 1,175 flops,
+with the ``clk_cfg`` flops and one lockup latch at the head of the last chain. Once the tree
+stands, each chain is reordered so that flops on one leaf net follow each other. A link inside a
+leaf sees no skew, so it seldom needs hold delay. Before the reorder only 4,429 of the 9,397
+links shared a leaf, and hold repair put 9,674 buffers into the block (run R10). The reorder
+also starts and ends each chain on the leaves nearest the mean arrival of the ``fft_*`` and
+``est_*`` registers, because the scan ports make a chain's first and last flops port registers.
+Hold repair uses the kit's delay cells, with no margin at the tree stage, 8 ps on the global
+routes and none after routing, where the ECO stage repairs on extracted parasitics.
+
 Timing budgets
 --------------
 

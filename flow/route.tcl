@@ -36,7 +36,9 @@ puts "route: after global route, setup WNS [sta::format_time [sta::worst_slack_c
 # Hold at FF: of the 8,300 endpoints within 30 ps of zero, extraction took
 # 6.4 ps at the worst 1% and 15.6 ps at the worst one. A margin of 8 ps covers
 # the 1%, and the ECO stage repairs the tail on extracted parasitics, which
-# costs far fewer cells than a margin for the worst endpoint.
+# costs far fewer cells than a margin for the worst endpoint. Hold repair may
+# not break setup here: with leave to do so, 221 delay cells at this margin took
+# setup from +10 to -28.6 ps (R12), so such endpoints are left to the ECO stage.
 # Slew: extraction added up to 27% of the limit, and R07 saw slews 31% over the
 # limit without a margin. Capacitance: extraction added at most 10%.
 repair_design -slew_margin 30 -cap_margin 20
@@ -45,7 +47,7 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 set_dont_use $slvt_cells
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+repair_timing -hold -hold_margin 8
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -108,3 +108,21 @@ the macros, as the flow reports it.
      - 0
      - 0
      - 58,519 cells
+   * - :doc:`r10_hold_buffers_and_clock_entry`
+     - 745f62f
+     - GDS and a full sign-off run
+     - +8.2 (sign-off)
+     - 0
+     - -4.5 (sign-off)
+     - 0
+     - 0
+     - 49,501 cells
+   * - :doc:`r11_flow_against_signoff`
+     - 22f8b93
+     - timing and ECO sessions on the R09 databases
+     - +5.15 (flow, equal to sign-off)
+     - 0
+     - +2.85 (flow, equal to sign-off)
+     - not run
+     - 0 (ECO repair path)
+     - as R09
