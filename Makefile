@@ -20,8 +20,11 @@ SYNTH_PERIOD_PS ?= 813.8
 PLACE_DENSITY ?= 0.55
 
 # ECO: slack below these margins (ps) on extracted parasitics is repaired
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+# Flat timing of a chip with such blocks has read hold inside a block 4 to 6 ps
+# worse than the block alone, so the block keeps 5 ps of its own, and as much
+# for setup.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
 
 export FLOW_HOME THREADS FLOW_DIR REPORT_DIR SDC_FUNC SDC_SHIFT SYNTH_PERIOD_PS PLACE_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export SYNTH_RTL = $(RTL)
