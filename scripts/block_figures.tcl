@@ -21,16 +21,27 @@ if {[catch {open $limits_file} handle]} { give_up limits "cannot read $limits_fi
 set table ""
 set cells_ceiling ""
 set unread_goals {}
+set die_area_max ""
+set goal ""
 foreach line [split [read $handle] \n] {
     set line [string trim [regsub {#.*$} $line ""]]
-    if {[regexp {^\[+([^\]]+)\]+$} $line -> table]} continue
+    if {[regexp {^\[+([^\]]+)\]+$} $line -> table]} {
+        set goal ""
+        continue
+    }
     if {$table eq "" && [regexp {^cells\s*=\s*([0-9_]+)$} $line -> value]} {
         set cells_ceiling [string map {_ ""} $value]
     }
-    # A goal on one of our figures would have to be compared here, so we stop on one.
-    if {$table eq "goal" && [regexp {^figure\s*=\s*"([^"]+)"} $line -> figure]
-        && [regexp -nocase {util|aspect|outline|die|core|slvt|vt_|cells} $figure]} {
-        lappend unread_goals $figure
+    # A goal on one of our figures must be compared here, so we stop on one we do not know.
+    if {$table eq "goal" && [regexp {^figure\s*=\s*"([^"]+)"} $line -> goal]
+        && $goal ne "die_area_um2" && [regexp -nocase {util|aspect|outline|die|core|slvt|vt_|cells} $goal]} {
+        lappend unread_goals $goal
+    }
+    if {$goal eq "die_area_um2" && [regexp {^max\s*=\s*([0-9_.]+)$} $line -> value]} {
+        set die_area_max [string map {_ ""} $value]
+    }
+    if {$goal eq "die_area_um2" && [regexp {^(min|value)\s*=} $line]} {
+        lappend unread_goals "die_area_um2 ($line)"
     }
 }
 close $handle
@@ -136,11 +147,17 @@ set aspect_tolerance 0.005
 result aspect [expr {abs($die_aspect - $aspect_target) <= $aspect_tolerance}] \
     [format "die %.4f:1, target %.1f:1 within %.3f (specification)" $die_aspect $aspect_target $aspect_tolerance]
 
-# The limits file and specification give no die or core size; the size follows
-# from the aspect ratio and utilization above, so these lines check the shape only.
-result die [expr {$die_width > $die_height}] \
-    [format "%.3f x %.3f um, %.1f um2, wider west to east (no size target)" \
-        $die_width $die_height [expr {$die_width * $die_height}]]
+# The outline joined the limits file at RTL freeze as a goal on the die area.
+set die_area [expr {$die_width * $die_height}]
+if {$die_area_max eq ""} {
+    result die [expr {$die_width > $die_height}] \
+        [format "%.3f x %.3f um, %.1f um2, wider west to east (no die area goal in the limits file)" \
+            $die_width $die_height $die_area]
+} else {
+    result die [expr {$die_width > $die_height && $die_area <= $die_area_max}] \
+        [format "%.3f x %.3f um, %.1f um2, at most %.0f um2 (limits file, goal die_area_um2), wider west to east" \
+            $die_width $die_height $die_area $die_area_max]
+}
 set inside [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
 result core $inside \
     [format "%.3f x %.3f um, %.4f:1, inside the die by %.3f / %.3f um west / south (no size target)" \
