@@ -35,6 +35,7 @@ step integration-figures make integration-figures FIGURES_RUN="$RUN_NAME"
 step image make image CHECK_DB=build/flow/07_final.odb
 
 # run time and peak memory of every stage and step so far
-step stage-times bash -c "python3 scripts/stage_times.py build/flow/logs build/step_times > build/stage_times.rst"
+# The step's own time file is still empty while it runs, so it is left out.
+step stage-times bash -c "python3 scripts/stage_times.py build/flow/logs build/step_times --exclude stage-times > build/stage_times.rst"
 
 steps_summary signoff

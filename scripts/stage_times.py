@@ -26,6 +26,7 @@ def read_time(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
+    parser.add_argument("--exclude", action="append", default=[], help="a stage or step to leave out")
     args = parser.parse_args()
 
     rows = []
@@ -34,6 +35,8 @@ def main():
         if not files:
             sys.exit(f"stage_times: no .time files in {folder}")
         for path in files:
+            if path.stem in args.exclude:
+                continue
             try:
                 seconds, kilobytes, failed = read_time(path)
             except ValueError as error:
