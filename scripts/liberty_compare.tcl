@@ -22,14 +22,24 @@ proc read_text {path} {
     return $text
 }
 
-# the functional SDC, or a copy that drives every input but the clocks
+# The functional SDC, or a copy that drives every input but the clocks. The
+# clock pins keep the signed-off driver's slew without its delay, because the
+# views' clock arcs hold for that slew.
 proc constraints {} {
-    global context out
+    global context out corner
     if {$context eq "signed"} { return $::env(SDC_FUNC) }
     set text [read_text $::env(SDC_FUNC)]
     if {[regsub -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]} text] != 1} {
         fail "$::env(SDC_FUNC) has no set_driving_cell on all inputs to take off the clocks"
     }
+    set slews 0
+    foreach line [split [read_text $out/signoff_signed_$corner.tsv] \n] {
+        lassign [split $line \t] kind port edge side value
+        if {$kind ne "slew"} continue
+        append text "\nset_input_transition -$edge -$side $value \[get_ports {$port}\]"
+        incr slews
+    }
+    if {$slews == 0} { fail "no clock pin slews in $out/signoff_signed_$corner.tsv" }
     set path $out/func_ideal_clocks.sdc
     set handle [open $path w]
     puts -nonewline $handle $text
@@ -106,6 +116,17 @@ switch $role {
                 dict for {found time} [::clock_arrival::edges $vertex rise $side] {
                     if {[lindex $found 0] ne $clock || [lindex $found 2] ne "rise"} continue
                     puts $handle "reference\t$clock\t$side\t[format %.4f [sta::time_sta_ui $time]]\t$label"
+                }
+            }
+        }
+        if {$context eq "signed"} {
+            foreach clock [all_clocks] {
+                set port [get_full_name [lindex [get_property $clock sources] 0]]
+                set vertex [lindex [[sta::find_pin $port] vertices] 0]
+                foreach edge {rise fall} {
+                    foreach side {max min} {
+                        puts $handle "slew\t$port\t$edge\t$side\t[format %.4f [sta::time_sta_ui [$vertex slew $edge $side]]]"
+                    }
                 }
             }
         }

@@ -151,7 +151,8 @@ def main():
         "and derates. The session that stands for sign-off first reproduced every port row of sign-off's own",
         f"timing facts ({', '.join(reproduced)}). A difference is the Liberty slack less sign-off's, over the",
         "ports of the group, so a positive one means that the views are optimistic. The last column takes the",
-        "drivers off the clock pins on both sides, which leaves the views alone to differ. Arcs of inputs are the",
+        "drivers' delay off the clock pins on both sides and keeps their slew, for which the views' clock arcs",
+        "were written, so that the views alone differ. Arcs of inputs are the",
         f"worst over the group, clock to output is read at {loads['est']:g} fF on ``est_*`` and",
         f"{loads['cfg_out']:g} fF on ``cfg_*``.",
         "",
@@ -165,7 +166,7 @@ def main():
         "     - Sign-off slack (ps)",
         "     - Liberty slack (ps)",
         "     - Difference (ps)",
-        "     - Ideal clock edges (ps)",
+        "     - No clock driver delay (ps)",
     ]
     for name, label, corner, count, arc, signoff_worst, model_worst, signed, ideal in rows:
         lines += [
@@ -183,7 +184,7 @@ def main():
     widest = max(max(abs(value) for value in row[7]) for row in rows)
     widest_ideal = max(max(abs(value) for value in row[8]) for row in rows)
     print(f"liberty_table: {len(rows)} rows written to {args.out}; widest difference {widest:.1f} ps, "
-          f"{widest_ideal:.1f} ps with ideal clock edges")
+          f"{widest_ideal:.1f} ps without the clock drivers' delay")
     return 0
 
 
