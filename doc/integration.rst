@@ -8,10 +8,9 @@ after each subband's last beat. This page gives the team that places it everythi
 hand-off views do not say by themselves. Its ports and registers are specified in
 :doc:`interface`.
 
-The figures come from run R09 (commit f7c05f3, signed off) and are written by
-``make integration-figures`` into ``integration_figures.inc``, which this page includes. The final
-run will renew them, and the clock pins and the tree may move in it, so the tables below stay
-generated and must not be edited by hand.
+The figures come from run R14 (commit 43334a7, release 1.0, signed off) and are written by
+``make integration-figures`` into ``integration_figures.inc``, which this page includes, so the
+tables below are generated and must not be edited by hand.
 
 Hand-off views
 --------------
@@ -46,7 +45,7 @@ mode, into ``build/flow/views/``. The GDS is the stream of ``make gds``.
        counted from the register that sign-off took for the mean clock arrival
 
 ``make check-views`` reads every view back with its own reader and holds it to the final DEF
-(``scripts/check_views.py``). On the R09 database every view passed.
+(``scripts/check_views.py``). On the R14 database every view passed.
 
 Outline and pins
 ----------------
@@ -90,14 +89,14 @@ from the bumps down to the M7 straps.
 Clocks
 ------
 
-``clk_cal`` and ``clk_cfg`` are asynchronous to each other. Each enters on the north edge and
-feeds its own tree of BUFx12f buffers. The table gives, for each sign-off corner, the mean
+``clk_cal`` and ``clk_cfg`` are asynchronous to each other. Each enters on the north edge, where a
+BUFx16f right under the pin drives the trunk to its own tree of BUFx12f buffers. The table gives, for each sign-off corner, the mean
 arrival over all registers and the spread of the registers as sign-off timed them (each midway
 between its early and late arrival), counted from the clock's edge at a BUFx2 driver in front of
 the pin, which sign-off assumes for every input.
 The port budgets below count from the mean, and the fifth column gives the port register that
 lies farthest from it. The last column is the range of the Liberty views' clock tree arcs,
-counted from an ideal edge at the pin (nominal delays; there is no TT view).
+counted from the pin for the BUFx2's edge there (nominal delays; there is no TT view).
 
 .. include:: integration_figures.inc
    :start-after: .. clocks-start
@@ -137,25 +136,24 @@ with ``read_liberty -max`` and ``read_liberty -min`` (or ``define_scene -liberty
 -liberty_min``). Their delays from a clock to an output are nominal, so the chip applies its own
 OCV derates to the block as to any cell. Their setup and hold arcs already carry the block's own
 5% derates, because a derate at the chip never reaches a check arc. The SRAMs inside take 10%.
-All arcs count from an ideal edge at the clock pin and from the slew that a BUFx2 gives at each
-data input.
+All arcs count from the edge that a BUFx2 gives at each input, clock pins included: 23.6 ps
+rising and 19.9 ps falling at ``clk_cal`` at SS, 11.8 and 10.6 ps at FF. The clock arcs are single
+values, so they hold for that slew only. A chip whose edge at the pin is slower or faster moves
+the entry buffer by about 0.3 ps per picosecond of slew (at SS). Each input pin carries the
+capacitance range of its net, since the timer loads a driver with the low end in the early
+analysis.
 
 We compared the views with sign-off's slack at every port (:doc:`liberty_comparison`). The
 session that stands for sign-off reproduced all of sign-off's port rows to within 0.001 ps, and a
 chip made of the block alone, read through the views with the same budgets, drivers, loads and
-derates, gave each port's slack again. With ideal edges at the clock pins the two agree within
-1.3 ps at every port. With sign-off's BUFx2 driving the clock pins they differ by an amount that
-is nearly the same for every port of one clock at one corner, in either direction, and at most
-11.4 ps (``clk_cal`` at FF, where the views read the clock about 11 ps late). That part comes
-from the wire behind the clock pin in R09. The flat timing drives the pin's 150 um wire through
-its resistance, while a timer that sees the block as a cell drives the pin's 28 fF as one load
-and then adds the views' delay from an ideal edge. With a weak driver the two ways of counting
-the same wire part by up to 11 ps. The entry buffer under each clock pin, in the flow since run
-R10, leaves almost no wire behind the pin. ``make liberty-compare`` on the final run will show
-what remains of the difference.
+derates, gave each port's slack again. On R14's database, with the views of commit ee3e930, the two
+agree within 0.6 ps at every port and corner, and within 0.7 ps with the clock drivers' delay
+left out on both sides. The views that release 1.0 shipped (commit 43334a7) counted the clock
+arcs from an ideal edge and gave each input one capacitance, and differed from sign-off by up to
+8.1 ps at SS, nearly the same for every port of one clock and corner.
 
-The models of ``write_timing_model`` need four corrections, all made in ``flow/views.tcl``. The
-first was already in the R09 views, and the comparison found the other three.
+The models of ``write_timing_model`` need these corrections, all made in ``flow/views.tcl``. The
+first was already in the R09 views, and the comparison found the others.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +174,10 @@ first was already in the R09 views, and the comparison found the other three.
    * - One clock-to-output table from the max delay calculation served early and late.
      - ``est_*`` early up to 23 ps late, hiding hold at the array controller
      - a second file per corner from the min delay calculation
+   * - The clock arcs counted from an ideal edge, and each input had one capacitance.
+     - up to 8.1 ps at SS (R12): the driver's slew at the clock pin slows the entry buffer by
+       7 ps late and 5 ps early, and the early analysis loads the driver with 1.8 fF, not 2.4
+     - the driver's slew at the clock pins too, and a capacitance range on each input
 
 Resets
 ------
@@ -261,14 +263,14 @@ Not checked, and estimates
 * SRAM timing and power rest on typical-only views and fixed power figures (see Memories).
 * The scan shift simulation has no delays, so shift timing rests on the ``shift`` mode STA alone.
 * There is no TT timing model. The SS and FF SPEF come from one set of extraction rules.
-* The clock pin offsets of the timing models, described under Timing models, were measured on
-  R09 with a BUFx2 driver only, before the entry buffers. The views were not compared with any
-  other driver.
+* The views were compared with sign-off for a BUFx2 at every input only, the driver that the
+  block was signed off with. Their clock arcs hold for that driver's slew at the clock pins.
 * An input's ``max_transition`` takes the slew at its first cells to grow with the pin's slew in
   a straight line, as the timer computes it for a ramp at the pin, fitted at an ideal edge and
-  at 320 ps. The flat timing computes a driven wire differently: in R09, with its BUFx2,
-  sign-off read 227 ps at the ``clk_cal`` pin at SS, above that pin's limit, and 265 ps at its
-  first buffer, within the kit's 320 ps. The views' limit is therefore the stricter of the two.
+  at 320 ps. The flat timing computes a driven wire differently, so the views' limit can be
+  stricter than the flat timing's. In R09, before the entry buffers, sign-off read 227 ps at
+  the ``clk_cal`` pin at SS, above that pin's limit, and 265 ps at its first buffer, within the
+  kit's 320 ps.
 
 Rebuilding the views
 --------------------

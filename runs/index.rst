@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
 own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off. ``signoff.csv`` holds the
-main figures of run R09, written by ``signoff run --record``. Area is standard-cell area with
+main figures of run R14, the release run, written by ``signoff run --record``. The stage run times
+and peak memory of the fresh-clone runs are in their record. Area is standard-cell area with
 the macros, as the flow reports it.
 
 .. list-table::
@@ -126,3 +127,30 @@ the macros, as the flow reports it.
      - not run
      - 0 (ECO repair path)
      - as R09
+   * - :doc:`r12_fresh_clone_signoff` (R12)
+     - 3e033e6
+     - fresh clone, ``make signoff``, SIGNOFF PASS, 13 of 15 steps
+     - +6.88 (sign-off)
+     - 0
+     - +2.41 (sign-off)
+     - 0
+     - 0
+     - 49,607 cells
+   * - :doc:`r12_fresh_clone_signoff` (R13)
+     - 4eb7337
+     - fresh clone, ``make signoff``, SIGNOFF PASS, 13 of 15 steps
+     - +7.07 (sign-off)
+     - 0
+     - +2.41 (sign-off)
+     - 0
+     - 0
+     - 49,715 cells
+   * - :doc:`r12_fresh_clone_signoff` (R14, release 1.0)
+     - 43334a7
+     - fresh clone, ``make signoff``, SIGNOFF PASS, 15 of 15 steps
+     - +7.07 (sign-off)
+     - 0
+     - +2.41 (sign-off)
+     - 0
+     - 0
+     - 49,715 cells

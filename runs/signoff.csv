@@ -6,16 +6,16 @@ jiangxi_cal,bench_load_pct,80.5
 jiangxi_cal,bench_stream_end_ns,246376
 jiangxi_cal,bench_stream_start_ns,179693
 jiangxi_cal,bench_subcarriers_per_cycle,2
-jiangxi_cal,cell_area_um2,8631.56
+jiangxi_cal,cell_area_um2,8012.22
 jiangxi_cal,core_area_um2,33135.1
 jiangxi_cal,die_area_um2,34012.2
 jiangxi_cal,excepted_endpoints,360
 jiangxi_cal,exceptions,14
-jiangxi_cal,hold_slack_ns,0.002848
+jiangxi_cal,hold_slack_ns,0.002407
 jiangxi_cal,max_delays_ns,0.8
 jiangxi_cal,period_ns,0.8138
-jiangxi_cal,power_mw,65.1368
-jiangxi_cal,setup_slack_ns,0.005154
+jiangxi_cal,power_mw,65.0586
+jiangxi_cal,setup_slack_ns,0.007065
 jiangxi_cal,synth_cells,46882
 jiangxi_cal,timed_endpoints,38966
-jiangxi_cal,wire_length_um,327802
+jiangxi_cal,wire_length_um,340460
