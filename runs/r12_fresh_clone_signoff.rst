@@ -66,7 +66,7 @@ R14 (commit 43334a7), the release run
 
 The release run repeated R13's flow figures: the same cells, the same ECO and the same slack.
 ``signoff run`` ended ``SIGNOFF PASS jiangxi_cal: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`` and wrote 20 figures to ``runs/signoff.csv``. All 15 steps passed (``signoff: 15 passed, 0 failed``).
+rebuilt, levels, faults, record`` and wrote 20 figures to ``runs/signoff.csv``. All 15 steps passed (``signoff: 15 passed, 0 failed``). ``signoff run --release`` on the same build then ended ``SIGNOFF PASS jiangxi_cal: 29 passed``, with the record check comparing against the figures just written.
 
 .. list-table::
    :header-rows: 1
