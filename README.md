@@ -44,7 +44,7 @@ cycles (specification, section RTL freeze). No item is pending. What is closed a
 | routing | M1 to M7, no marker, no open or short | 340 mm of wire, 512,180 vias, no router marker, open or short, nothing above M7 | `signoff` routing, R14 | met |
 | static IR drop | at most 3% per rail | 0.70% (4.9 mV) on the worse rail, at 65.1 mW | `signoff` ir, R14 | met (estimate) |
 | DRC, LVS | no class beyond a stock block's | DRC: no marker outside the 17 rules that stock blocks break, in 72 of 360 windows; LVS: every pin and port on its net, traced (ASAP7 has no LVS deck) | `signoff` drc, lvs, R14 | met |
-| hold cells | fewer than the 9,674 buffers of R09 | 753 delay cells before routing, 124 buffers in the ECO stage | run record R12 to R14 | met |
+| hold cells | no target (R09 had 9,674 buffers) | 753 delay cells before routing, 124 buffers in the ECO stage | run record R12 to R14 | met |
 | scan | eight chains, all flops | 8 chains of 1,174 or 1,175 flops, one lockup latch, shift simulated through each | `make scan-shift`, R14 | met |
 | reset | no control output unknown after reset | `est_valid`, `cfg_ack`, `cfg_error` known in every cycle | `make fourstate`, R14 | met |
 
