@@ -281,6 +281,75 @@ R09. Sign-off's own port-register figures are 20.2, 16.5 and 14.4 ps, against a 
 The spread of 61.5 ps at SS over all registers is between the register tree and the gated context
 trees, and the scan chains' reorder keeps most links inside one leaf (R10).
 
+Liberty views against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-compare`` compares each port's slack through the Liberty views, in a chip that
+holds nothing but the block, with sign-off's slack for the same port (``doc/liberty_comparison.rst``
+has the whole table). Liberty slack less sign-off's, in ps, over each group of ports; a positive
+difference means the views are optimistic. "R14" is the views of the run itself; "ee3e930" is the
+views rebuilt on R14's database after the release, with the clock arcs written for the BUFx2's
+slew at the clock pins and a capacitance range on every input (the cause is in
+``doc/integration.rst``, section Timing models).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - R14, SS
+     - R14, FF
+     - ee3e930, SS
+     - ee3e930, FF
+   * - ``fft_*`` (82)
+     - setup
+     - -3.3 to -3.1
+     - -1.4 to -1.3
+     - -0.1 to +0.0
+     - -0.0 to +0.0
+   * - ``fft_*`` (82)
+     - hold
+     - +7.4 to +8.0
+     - +3.0 to +3.3
+     - -0.2 to -0.1
+     - -0.2 to -0.1
+   * - ``est_*`` (65)
+     - clock to output, late
+     - +7.2 to +7.6
+     - +3.1 to +3.4
+     - +0.2 to +0.5
+     - +0.2 to +0.5
+   * - ``est_*`` (65)
+     - clock to output, early
+     - -3.7 to -3.4
+     - -1.8 to -1.6
+     - -0.5 to -0.2
+     - -0.5 to -0.2
+   * - ``cfg_*`` inputs (66)
+     - setup
+     - -3.3
+     - -1.4 to -1.3
+     - -0.1 to -0.0
+     - -0.0 to +0.0
+   * - ``cfg_*`` inputs (66)
+     - hold
+     - +8.0 to +8.1
+     - +3.2 to +3.3
+     - -0.2 to -0.1
+     - -0.2 to -0.1
+   * - ``cfg_*`` outputs (34)
+     - clock to output, late
+     - +7.3 to +7.6
+     - +3.0 to +3.4
+     - +0.1 to +0.5
+     - +0.1 to +0.4
+   * - ``cfg_*`` outputs (34)
+     - clock to output, early
+     - -3.9 to -3.5
+     - -1.9 to -1.5
+     - -0.6 to -0.2
+     - -0.6 to -0.2
+
 Known-risk paths
 ~~~~~~~~~~~~~~~~
 
