@@ -134,11 +134,44 @@ $(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
 final: $(FLOW_DIR)/07_final.odb
 gds: $(FLOW_DIR)/jiangxi_cal.gds
 
+# Release 1.1: hold ECO on the released database (07_final.odb), a change after
+# freeze with no RTL or test change. The ECO decides on extracted parasitics and
+# measures again after every round (eco/hold_eco.tcl); the targets are the
+# release's goals, and the guard is added to the hold target when endpoints and
+# cells are chosen, against the few picoseconds that rerouting moves a path.
+ECO_HOLD_TARGET ?= 5
+ECO_SETUP_TARGET ?= 5
+ECO_GUARD ?= 5
+HOLD_ECO = $(FLOW_DIR)/08_hold_eco
+export ECO_HOLD_TARGET ECO_SETUP_TARGET ECO_GUARD
+.PHONY: hold-eco hold-eco-gds
+hold-eco: $(HOLD_ECO).odb
+hold-eco-gds: $(FLOW_DIR)/jiangxi_cal_hold_eco.gds
+
+$(HOLD_ECO).key: $(FLOW_DIR)/07_final.key FORCE
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/final_report.tcl eco/hold_eco.tcl,$(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET) $(ECO_GUARD),$<)
+
+$(HOLD_ECO).odb: $(HOLD_ECO).key | $(FLOW_DIR)/07_final.odb
+	ECO_START=$(FLOW_DIR)/07_final.odb ECO_OUT=$(notdir $(HOLD_ECO)) $(MEASURE) $(LOG_DIR)/08_hold_eco.time \
+		$(OPENROAD) eco/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/08_hold_eco.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/jiangxi_cal_hold_eco.gds: $(HOLD_ECO).odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(MEASURE) $(LOG_DIR)/09_hold_eco_gds.time klayout -zz -rd design_name=jiangxi_cal -rd in_def=$(HOLD_ECO).def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/09_hold_eco_gds.log; exit $${PIPESTATUS[0]}
+
 # the flow's final figures against a sign-off run's, as a table
 SIGNOFF_RUN ?= build/signoff/full
-.PHONY: flow-vs-signoff parasitics-gap
+.PHONY: flow-vs-signoff flow-vs-signoff-hold-eco parasitics-gap
 flow-vs-signoff: $(FLOW_DIR)/07_final.odb
 	python3 scripts/flow_vs_signoff.py $(REPORT_DIR)/final $(SIGNOFF_RUN) $(REPORT_DIR)/flow_vs_signoff.rst
+
+# the ECO's last measurement against sign-off of its database
+SIGNOFF_HOLD_ECO ?= build/signoff/hold_eco
+flow-vs-signoff-hold-eco: $(HOLD_ECO).odb
+	python3 scripts/flow_vs_signoff.py $(REPORT_DIR)/$$(cat $(REPORT_DIR)/hold_eco/last_measure) $(SIGNOFF_HOLD_ECO) \
+		$(REPORT_DIR)/flow_vs_signoff_hold_eco.rst
 
 # the global-route estimate against extraction at every endpoint, for the route stage's margins
 parasitics-gap: $(FLOW_DIR)/06_route.odb
@@ -203,7 +236,7 @@ check-views: $(VIEWS)
 # The Liberty views against sign-off's timing of the same ports, and the
 # integration notes' figures. Both write files under doc/ that name the run.
 SIGNOFF_OUT ?= build/signoff/full
-FIGURES_RUN ?= R09
+FIGURES_RUN ?= at commit $(shell git describe --always --dirty)
 COMPARE_DIR ?= $(REPORT_DIR)/liberty_compare
 .PHONY: liberty-compare integration-figures
 liberty-compare: $(VIEW_LIBERTY) $(VIEW_LIBERTY_MIN) $(VIEW_DIR)/jiangxi_cal.v
@@ -295,7 +328,7 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off from the sources to GDS; RECORD=1 renews runs/signoff.csv, and
-# RUN_NAME names the run in the generated documents
-RUN_NAME ?= latest
+# RUN_NAME names the run in the generated documents (by default the commit)
+RUN_NAME ?=
 signoff:
 	THREADS=$(THREADS) RECORD=$(RECORD) RUN_NAME=$(RUN_NAME) scripts/signoff.sh

@@ -1,38 +1,65 @@
 #!/bin/bash
-# Full sign-off: the flow to GDS, the hand-off views, every check of signoff in
-# both modes, then the project's own scripts on the routed database and netlist.
-# Each step runs even when an earlier one failed, and the last line counts them.
+# Full sign-off of release 1.1: the 1.0 flow to GDS, the hold ECO on its
+# database, every check of signoff on both databases, the hand-off views from
+# the ECO's database, then the project's own scripts on the ECO's database and
+# netlist. Each step runs even when an earlier one failed, and the last line
+# counts them.
 set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 RECORD=${RECORD:-0}
-RUN_NAME=${RUN_NAME:-latest}
+# the label of the generated documents: the run's name, or else the commit
+RUN_NAME=${RUN_NAME:-}
+LABEL=${RUN_NAME:-at commit $(git describe --always --dirty)}
 source scripts/steps.sh
 
-# the flow to the stream, and the views
-step flow make gds THREADS="$THREADS"
-step views make views THREADS="$THREADS"
-step check-views make check-views THREADS="$THREADS"
+ECO=build/flow/08_hold_eco
+ECO_SIGNOFF=build/signoff/hold_eco
+ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_hold_eco.gds)
+ECO_REPORTS=(RISK_DB=$ECO.odb RISK_SPEF_DIR=$ECO_SIGNOFF/parasitics)
 
-# every check, both modes, SS, TT and FF
 record=()
 [ "$RECORD" = 1 ] && record=(--record)
-step signoff signoff run signoff/jiangxi_cal.toml -j "$THREADS" "${record[@]}" --out build/signoff/full
+
+# release 1.0: the flow to the stream
+step flow make gds THREADS="$THREADS"
+
+# Sign-off of 1.0 runs beside the ECO on half the threads, and its step is
+# counted once it has ended; its own time is in signoff-background.time.
+half=$(( THREADS > 1 ? THREADS / 2 : 1 ))
+mkdir -p build/step_times
+( /usr/bin/time -f '%e %M' -o build/step_times/signoff-background.time \
+    signoff run signoff/jiangxi_cal.toml -j "$half" "${record[@]}" --out build/signoff/full \
+    > build/signoff_full.log 2>&1; echo $? > build/signoff_full.rc ) &
+signoff_pid=$!
+
+# release 1.1: the hold ECO and its stream
+step hold-eco make hold-eco-gds THREADS="$THREADS"
+wait "$signoff_pid"
+step signoff bash -c 'cat build/signoff_full.log; exit "$(cat build/signoff_full.rc)"'
+
+# every check of the ECO's database, both modes, SS, TT and FF
+step signoff-hold-eco signoff run signoff/jiangxi_cal_hold_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
+
+# hand-off views from the ECO's database
+step views make views THREADS="$THREADS" "${ECO_VIEWS[@]}"
+step check-views make check-views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 
 # reports on sign-off's parasitics for the run record
 step flow-vs-signoff make flow-vs-signoff
-step risk-paths make risk-paths
-step clock-report make clock-report
-step liberty-compare make liberty-compare THREADS="$THREADS" FIGURES_RUN="$RUN_NAME"
+step flow-vs-signoff-hold-eco make flow-vs-signoff-hold-eco
+step risk-paths make risk-paths "${ECO_REPORTS[@]}"
+step clock-report make clock-report "${ECO_REPORTS[@]}"
+step liberty-compare make liberty-compare THREADS="$THREADS" "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 
-# the project's own checks on the routed block
-step scan-shift make scan-shift
+# the project's own checks on the ECO's block
+step scan-shift make scan-shift SCAN_NETLIST=$ECO.v
 step fourstate make fourstate
-step block-figures make block-figures
-step netlist-latency make netlist-latency
-step integration-figures make integration-figures FIGURES_RUN="$RUN_NAME"
-step image make image CHECK_DB=build/flow/07_final.odb
+step block-figures make block-figures BLOCK_DB=$ECO.odb
+step netlist-latency make netlist-latency LATENCY_NETLIST=$ECO.v
+step integration-figures make integration-figures "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
+step image make image CHECK_DB=$ECO.odb
 
 # run time and peak memory of every stage and step so far
 # The step's own time file is still empty while it runs, so it is left out.
