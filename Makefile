@@ -173,6 +173,17 @@ flow-vs-signoff-hold-eco: $(HOLD_ECO).odb
 	python3 scripts/flow_vs_signoff.py $(REPORT_DIR)/$$(cat $(REPORT_DIR)/hold_eco/last_measure) $(SIGNOFF_HOLD_ECO) \
 		$(REPORT_DIR)/flow_vs_signoff_hold_eco.rst
 
+# the ECO's last measurement against sign-off at every endpoint, and hold by
+# endpoint group before and after the ECO
+.PHONY: endpoints-vs-signoff-hold-eco hold-groups-hold-eco
+endpoints-vs-signoff-hold-eco: $(HOLD_ECO).odb
+	python3 scripts/endpoint_compare.py --flow $(REPORT_DIR)/$$(cat $(REPORT_DIR)/hold_eco/last_measure) \
+		--signoff $(SIGNOFF_HOLD_ECO) $$(ls $(REPORT_DIR)/hold_eco/round*_cells.txt 2>/dev/null | sed 's/^/--pins-from /') \
+		> $(REPORT_DIR)/endpoints_vs_signoff_hold_eco.rst
+hold-groups-hold-eco: $(HOLD_ECO).odb
+	python3 scripts/hold_groups.py --before $(REPORT_DIR)/round0 --after $(REPORT_DIR)/$$(cat $(REPORT_DIR)/hold_eco/last_measure) \
+		> $(REPORT_DIR)/hold_groups_hold_eco.rst
+
 # the global-route estimate against extraction at every endpoint, for the route stage's margins
 parasitics-gap: $(FLOW_DIR)/06_route.odb
 	REPORT_DB=$(FLOW_DIR)/06_groute.odb REPORT_NAME=groute REPORT_ESTIMATE=global_route REPORT_ENDPOINTS=1 \

@@ -49,6 +49,8 @@ step check-views make check-views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 # reports on sign-off's parasitics for the run record
 step flow-vs-signoff make flow-vs-signoff
 step flow-vs-signoff-hold-eco make flow-vs-signoff-hold-eco
+step endpoints-vs-signoff-hold-eco make endpoints-vs-signoff-hold-eco
+step hold-groups-hold-eco make hold-groups-hold-eco
 step risk-paths make risk-paths "${ECO_REPORTS[@]}"
 step clock-report make clock-report "${ECO_REPORTS[@]}"
 step liberty-compare make liberty-compare THREADS="$THREADS" "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
