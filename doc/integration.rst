@@ -8,23 +8,26 @@ after each subband's last beat. This page gives the team that places it everythi
 hand-off views do not say by themselves. Its ports and registers are specified in
 :doc:`interface`.
 
-The figures come from run R14 (commit 43334a7, release 1.0, signed off) and are written by
+The figures come from run R15 (release 1.1, signed off): the database of release 1.0 with the
+hold ECO of ``eco/hold_eco.tcl``. They are written by
 ``make integration-figures`` into ``integration_figures.inc``, which this page includes, so the
 tables below are generated and must not be edited by hand.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database, one OpenROAD session a view, corner or
-mode, into ``build/flow/views/``. The GDS is the stream of ``make gds``.
+``make views`` writes every view from a routed database, one OpenROAD session a view, corner or
+mode, into ``build/flow/views/``. For release 1.1, ``make signoff`` writes them from the ECO's
+database (``VIEW_DB=build/flow/08_hold_eco.odb``), and the GDS is the stream of ``make
+hold-eco-gds``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``build/flow/jiangxi_cal.gds``
-     - the layout, streamed by KLayout from the final DEF with the kit's cell layouts. The nine
+   * - ``build/flow/jiangxi_cal_hold_eco.gds``
+     - the layout, streamed by KLayout from the ECO's DEF with the kit's cell layouts. The nine
        SRAMs are empty cells (``fakeram7_2048x39``, ``fakeram_256x64``, ``fakeram7_128x64``)
        because the kit has no layout for them.
    * - ``jiangxi_cal.lef``
@@ -45,7 +48,7 @@ mode, into ``build/flow/views/``. The GDS is the stream of ``make gds``.
        counted from the register that sign-off took for the mean clock arrival
 
 ``make check-views`` reads every view back with its own reader and holds it to the final DEF
-(``scripts/check_views.py``). On the R14 database every view passed.
+(``scripts/check_views.py``). On the R15 ECO database every view passed.
 
 Outline and pins
 ----------------
@@ -143,14 +146,17 @@ the entry buffer by about 0.3 ps per picosecond of slew (at SS). Each input pin 
 capacitance range of its net, since the timer loads a driver with the low end in the early
 analysis.
 
-We compared the views with sign-off's slack at every port (:doc:`liberty_comparison`). The
-session that stands for sign-off reproduced all of sign-off's port rows to within 0.001 ps, and a
+``make liberty-compare`` sets the views beside sign-off's slack at every port
+(:doc:`liberty_comparison`). Its session that stands for sign-off reproduced all of sign-off's
+port rows to within 0.001 ps, and a
 chip made of the block alone, read through the views with the same budgets, drivers, loads and
-derates, gave each port's slack again. On R14's database, with the views of commit ee3e930, the two
-agree within 0.6 ps at every port and corner, and within 0.7 ps with the clock drivers' delay
-left out on both sides. The views that release 1.0 shipped (commit 43334a7) counted the clock
-arcs from an ideal edge and gave each input one capacitance, and differed from sign-off by up to
-8.1 ps at SS, nearly the same for every port of one clock and corner.
+derates, gave each port's slack again. On R15's ECO database the two agree within 0.8 ps at every
+port and corner, with or without the clock drivers' delay on both sides. Each corner's view is
+written in a session of its own, so the FF view keeps FF's clock to output (356.1 ps late at
+``est_*``, against 612.5 ps at SS). The views that release 1.0 shipped (commit 43334a7) counted
+the clock arcs from an ideal edge and gave each input one capacitance, and differed from sign-off
+by up to 8.1 ps at SS, nearly the same for every port of one clock and corner; commit ee3e930
+corrected both.
 
 The models of ``write_timing_model`` need these corrections, all made in ``flow/views.tcl``. The
 first was already in the R09 views, and the comparison found the others.
@@ -226,7 +232,7 @@ Latency
 The first estimate record of a subband leaves exactly 30 cycles of ``clk_cal`` after the beat that
 carries the subband's last subcarrier, for every setting (:doc:`interface`, Latency). The FFT and
 the array controller hard-code this value. ``make netlist-latency`` (``scripts/netlist_latency.sh``)
-measures it on the routed netlist: it runs the testbench's workload on ``07_final.v`` in
+measures it on the routed netlist: it runs the testbench's workload on the routed netlist (``08_hold_eco.v`` in release 1.1) in
 Verilator, with cell models made from the kit's Liberty and the project's SRAM models, and takes
 the smallest and largest latency over all subbands from the bench's own monitor. The run has no cell
 delays, so it shows the cycle count of the netlist and not its timing.

@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
-own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off. ``signoff.csv`` holds the
-main figures of run R14, the release run, written by ``signoff run --record``. The stage run times
+own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off.
+``signoff.csv`` holds the main figures of run R15, the release run of 1.1, for both sign-off
+configurations (``jiangxi_cal`` on the 1.0 database, ``jiangxi_cal_hold_eco`` on the ECO's),
+written by ``signoff run --record``. The stage run times
 and peak memory of the fresh-clone runs are in their record. Area is standard-cell area with
 the macros, as the flow reports it.
 
@@ -154,3 +156,21 @@ the macros, as the flow reports it.
      - 0
      - 0
      - 49,715 cells
+   * - :doc:`r15_hold_eco` (R15, 1.0 rebuilt)
+     - 9f77e54
+     - fresh clone, ``make signoff``, SIGNOFF PASS (``jiangxi_cal``)
+     - +11.51 (sign-off)
+     - 0
+     - +2.91 (sign-off)
+     - 0
+     - 0
+     - 49,701 cells
+   * - :doc:`r15_hold_eco` (R15, release 1.1)
+     - 9f77e54
+     - hold ECO, SIGNOFF PASS (``jiangxi_cal_hold_eco``), 18 of 18 steps
+     - +11.51 (sign-off)
+     - 0
+     - +8.50 (sign-off)
+     - 0
+     - 0
+     - 49,709 cells
