@@ -151,7 +151,8 @@ Commit 9f77e54 was cloned afresh, ``build/`` linked to an empty cache folder, an
 ``make signoff THREADS=8 RECORD=1 RUN_NAME=R15``. The figures below come from that run's build,
 and from ``scripts/endpoint_compare.py`` and ``scripts/hold_groups.py`` run afterwards on the same
 build (the commands of ``make endpoints-vs-signoff-hold-eco`` and ``make hold-groups-hold-eco``,
-which joined the Makefile after the release commit).
+which joined the Makefile after the release commit). Each of the two scripts was seen to stop with an error on a copy of
+its input in which one slack had been replaced by a word.
 
 **The rebuilt 1.0 database is not R14's.** Synthesis, placement, the tree and global routing gave
 R12's figures again (46,882 cells after synthesis; at global route 49,591 cells, setup +10.0 ps and
