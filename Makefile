@@ -192,6 +192,20 @@ parasitics-gap: $(FLOW_DIR)/06_route.odb
 		$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOG_DIR)/parasitics_gap_routed.log; exit $${PIPESTATUS[0]}
 	python3 scripts/parasitics_gap.py $(REPORT_DIR)/groute $(REPORT_DIR)/routed | tee $(REPORT_DIR)/parasitics_gap.txt; exit $${PIPESTATUS[0]}
 
+# Content hash of every stage, from the DEF and netlist that OpenROAD writes of
+# its database, and the check of a build against it. Neither target builds a
+# missing stage, so a missing database fails the script instead.
+MANIFEST_STAGES ?= synth 02_floorplan 03_pdn 04_place 05_cts 06_groute 06_route 06_eco 07_final 08_hold_eco 09_leakage_eco
+MANIFEST ?= runs/stage_manifest.tsv
+MANIFEST_WORK ?= $(REPORT_DIR)/manifest
+.PHONY: stage-manifest stage-manifest-check
+stage-manifest:
+	python3 scripts/stage_manifest.py write --flow-dir $(FLOW_DIR) --stages $$(echo $(MANIFEST_STAGES) | tr ' ' ,) \
+		--out $(MANIFEST) --work $(MANIFEST_WORK)
+
+stage-manifest-check:
+	python3 scripts/stage_manifest.py check --flow-dir $(FLOW_DIR) --manifest $(MANIFEST) --work $(MANIFEST_WORK)
+
 # hand-off views, one openroad session a view, corner or mode
 VIEW_DB ?= $(FLOW_DIR)/07_final.odb
 VIEW_DEF ?= $(basename $(VIEW_DB)).def
