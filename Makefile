@@ -124,11 +124,15 @@ $(FLOW_DIR)/klayout.lyt: $(REFERENCE_LEF)
 		--reference-dir $(FLOW_DIR)
 
 # The SRAMs have no layout in the kit, so their cells stay empty in the stream.
-$(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' $(MEASURE) $(LOG_DIR)/08_gds.time klayout -zz -rd design_name=jiangxi_cal -rd in_def=$(FLOW_DIR)/07_final.def \
+define stream
+	GDS_ALLOW_EMPTY='fakeram.*' $(MEASURE) $(LOG_DIR)/$(2).time klayout -zz -rd design_name=jiangxi_cal -rd in_def=$(1) \
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/08_gds.log; exit $${PIPESTATUS[0]}
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/$(2).log; exit $${PIPESTATUS[0]}
+endef
+
+$(FLOW_DIR)/jiangxi_cal.gds: $(FLOW_DIR)/07_final.odb $(FLOW_DIR)/klayout.lyt
+	$(call stream,$(FLOW_DIR)/07_final.def,08_gds)
 
 .PHONY: final gds
 final: $(FLOW_DIR)/07_final.odb
@@ -156,10 +160,31 @@ $(HOLD_ECO).odb: $(HOLD_ECO).key | $(FLOW_DIR)/07_final.odb
 		$(OPENROAD) eco/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/08_hold_eco.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/jiangxi_cal_hold_eco.gds: $(HOLD_ECO).odb $(FLOW_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' $(MEASURE) $(LOG_DIR)/09_hold_eco_gds.time klayout -zz -rd design_name=jiangxi_cal -rd in_def=$(HOLD_ECO).def \
-		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
-		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/09_hold_eco_gds.log; exit $${PIPESTATUS[0]}
+	$(call stream,$(HOLD_ECO).def,09_hold_eco_gds)
+
+# Release 1.2: leakage ECO on the 1.1 database (08_hold_eco.odb), a change after
+# freeze with no RTL or test change. Cells of data paths move to a slower, less
+# leaky flavour in place where the measured slack allows (eco/leakage_eco.tcl).
+# Timing in its edit session sees the same parasitics as the measurement, since
+# no wire changes, so the guard covers only the few tenths of a picosecond by
+# which both corners in one session read port paths differently.
+ECO_SWAP_GUARD ?= 2
+ECO_SWAP_METHOD ?= slack
+LEAKAGE_ECO = $(FLOW_DIR)/09_leakage_eco
+export ECO_SWAP_GUARD
+.PHONY: leakage-eco leakage-eco-gds
+leakage-eco: $(LEAKAGE_ECO).odb
+leakage-eco-gds: $(FLOW_DIR)/jiangxi_cal_leakage_eco.gds
+
+$(LEAKAGE_ECO).key: $(HOLD_ECO).key FORCE
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/final_report.tcl eco/leakage_eco.tcl,$(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET) $(ECO_SWAP_GUARD) $(ECO_SWAP_METHOD),$<)
+
+$(LEAKAGE_ECO).odb: $(LEAKAGE_ECO).key | $(HOLD_ECO).odb
+	ECO_START=$(HOLD_ECO).odb ECO_OUT=$(notdir $(LEAKAGE_ECO)) ECO_METHOD=$(ECO_SWAP_METHOD) $(MEASURE) $(LOG_DIR)/09_leakage_eco.time \
+		$(OPENROAD) eco/leakage_eco.tcl 2>&1 | tee $(LOG_DIR)/09_leakage_eco.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/jiangxi_cal_leakage_eco.gds: $(LEAKAGE_ECO).odb $(FLOW_DIR)/klayout.lyt
+	$(call stream,$(LEAKAGE_ECO).def,10_leakage_eco_gds)
 
 # the flow's final figures against a sign-off run's, as a table
 SIGNOFF_RUN ?= build/signoff/full
@@ -183,6 +208,19 @@ endpoints-vs-signoff-hold-eco: $(HOLD_ECO).odb
 hold-groups-hold-eco: $(HOLD_ECO).odb
 	python3 scripts/hold_groups.py --before $(REPORT_DIR)/round0 --after $(REPORT_DIR)/$$(cat $(REPORT_DIR)/hold_eco/last_measure) \
 		> $(REPORT_DIR)/hold_groups_hold_eco.rst
+
+# the same for the leakage ECO, with setup endpoints under 20 ps at SS counted too
+SIGNOFF_LEAKAGE_ECO ?= build/signoff/leakage_eco
+LEAKAGE_LAST = $(REPORT_DIR)/$$(cat $(REPORT_DIR)/leakage_eco/last_measure)
+.PHONY: flow-vs-signoff-leakage-eco endpoints-vs-signoff-leakage-eco hold-groups-leakage-eco
+flow-vs-signoff-leakage-eco: $(LEAKAGE_ECO).odb
+	python3 scripts/flow_vs_signoff.py $(LEAKAGE_LAST) $(SIGNOFF_LEAKAGE_ECO) $(REPORT_DIR)/flow_vs_signoff_leakage_eco.rst
+endpoints-vs-signoff-leakage-eco: $(LEAKAGE_ECO).odb
+	python3 scripts/endpoint_compare.py --flow $(LEAKAGE_LAST) --signoff $(SIGNOFF_LEAKAGE_ECO) \
+		> $(REPORT_DIR)/endpoints_vs_signoff_leakage_eco.rst
+hold-groups-leakage-eco: $(LEAKAGE_ECO).odb
+	python3 scripts/hold_groups.py --before $(REPORT_DIR)/leakage_round0 --after $(LEAKAGE_LAST) --setup-threshold 20 \
+		> $(REPORT_DIR)/hold_groups_leakage_eco.rst
 
 # the global-route estimate against extraction at every endpoint, for the route stage's margins
 parasitics-gap: $(FLOW_DIR)/06_route.odb
@@ -275,13 +313,13 @@ liberty-compare: $(VIEW_LIBERTY) $(VIEW_LIBERTY_MIN) $(VIEW_DIR)/jiangxi_cal.v
 			|| { tail -5 $(COMPARE_DIR)/model_$${context}_$$corner.log; exit 1; }; \
 	done; done
 	$(PYTHON_EXE) scripts/liberty_table.py --views $(VIEW_DIR) --work $(COMPARE_DIR) --sdc $(SDC_FUNC) \
-		--run $(FIGURES_RUN) --out doc/liberty_comparison.rst
+		--run '$(FIGURES_RUN)' --out doc/liberty_comparison.rst
 
 SCAN_REPORT ?= $(REPORT_DIR)/scan_chains.txt
 LATENCY_LOG ?= build/netlist_latency/run.log
 integration-figures: $(VIEW_DIR)/jiangxi_cal.lef $(VIEW_LIBERTY)
 	$(PYTHON_EXE) scripts/integration_figures.py --views $(VIEW_DIR) --signoff $(SIGNOFF_OUT) --sdc $(SDC_FUNC) \
-		--scan $(SCAN_REPORT) --latency $(LATENCY_LOG) --def $(VIEW_DEF) --run $(FIGURES_RUN) --out doc/integration_figures.inc
+		--scan $(SCAN_REPORT) --latency $(LATENCY_LOG) --def $(VIEW_DEF) --run '$(FIGURES_RUN)' --out doc/integration_figures.inc
 
 # checks and pictures of a stage's database
 CHECK_DB ?= $(FLOW_DIR)/04_place.odb
@@ -344,6 +382,31 @@ $(RISK_DIR)/clocks_%.txt: $(RISK_DB) $(wildcard $(RISK_SPEF_DIR)/*.spef) $(SDC_F
 	@mkdir -p $(RISK_DIR)
 	DB=$(RISK_DB) SPEF=$(RISK_SPEF_DIR)/$*.spef CORNER=$* OUT=$@ openroad -exit -no_init -threads 2 scripts/clock_report.tcl \
 		2>&1 | tee $(RISK_DIR)/clocks_$*.log | grep -E '^(CLOCK REPORT|  clk_|  port)'; exit $${PIPESTATUS[0]}
+
+# leakage by corner, threshold flavour and cell class, before and after a change
+# of flavours, one session a database and corner (make -j3 runs three at once)
+LEAKAGE_BEFORE ?= $(HOLD_ECO).odb
+LEAKAGE_AFTER ?= $(LEAKAGE_ECO).odb
+LEAKAGE_DIR ?= $(REPORT_DIR)/leakage
+LEAKAGE_RUN ?= at commit $(shell git describe --always --dirty)
+LEAKAGE_TABLES = $(foreach side,before after,$(foreach corner,tt ss ff,$(LEAKAGE_DIR)/$(side)/$(corner).tsv))
+.PHONY: leakage-report
+leakage-report: $(LEAKAGE_TABLES)
+	python3 scripts/leakage_table.py --before $(LEAKAGE_DIR)/before --after $(LEAKAGE_DIR)/after \
+		--run '$(LEAKAGE_RUN)' --out $(LEAKAGE_DIR)/leakage_report.rst
+
+# The databases are no prerequisites, so that a report never starts a build. A
+# missing database stops its session.
+define leakage_session
+	@mkdir -p $(dir $@)
+	DB=$(1) CORNER=$* OUT=$@ openroad -exit -no_init -threads 2 scripts/leakage_report.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -3 $(@:.tsv=.log); exit 1; }
+	@grep -E '^(LEAKAGE REPORT|  )' $(@:.tsv=.log)
+endef
+$(LEAKAGE_DIR)/before/%.tsv: FORCE
+	$(call leakage_session,$(LEAKAGE_BEFORE))
+$(LEAKAGE_DIR)/after/%.tsv: FORCE
+	$(call leakage_session,$(LEAKAGE_AFTER))
 
 FORCE:
 

@@ -1,20 +1,4 @@
 # Release 1.1 hold ECO on the released database (07_final.odb of the 1.0 flow)
-#
-# The repair of the 1.0 ECO stage predicted its hold buffers' delay with
-# estimated parasitics on the nets that it split, and that estimate read the
-# inserted buffers about 11 ps slower than extraction did once they were routed
-# (run record R15). This ECO therefore decides on extracted parasitics only:
-# each round extracts and times the current database one corner and mode a
-# session (flow/final_report.tcl), puts a delay cell in front of every
-# endpoint whose hold is below the aim, legalizes the new cells into the gaps,
-# reroutes the nets that it touched, and measures again. It stops when every
-# endpoint at SS and FF in both modes meets the target, or fails after the
-# last round.
-#
-# Inputs (environment): FLOW_DIR, REPORT_DIR, THREADS, SDC_FUNC, SDC_SHIFT,
-# ECO_START (the released database), ECO_OUT (name of the result, in FLOW_DIR),
-# ECO_HOLD_TARGET and ECO_SETUP_TARGET (ps, the release's goals), ECO_GUARD
-# (ps added to the hold target when choosing endpoints and cells).
 source [file dirname [info script]]/../flow/setup.tcl
 
 set script [file normalize [info script]]

@@ -14,8 +14,9 @@ step model python3 -m unittest model/test_cal_model.py
 regenerated=build/ci/cases
 step cases bash -c "rm -rf $regenerated && python3 tests/gen_cases.py --out $regenerated >/dev/null && diff -r -q -x README.rst tests/cases $regenerated"
 
-# the release 1.1 configuration reads
+# the ECO configurations of releases 1.1 and 1.2 read
 step validate-hold-eco signoff validate signoff/jiangxi_cal_hold_eco.toml
+step validate-leakage-eco signoff validate signoff/jiangxi_cal_leakage_eco.toml
 
 # sources, bench, coverage and mutants
 step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold slack by endpoint group, before and after a change, as an RST table.
+"""Hold slack by endpoint group, before and after a change, as an RST table, and
+optionally the setup endpoints at SS under a threshold.
 
 Reads the endpoint files that flow/final_report.tcl writes with REPORT_ENDPOINTS=1
 (<prefix>_<mode>_<corner>_endpoints.tsv: check, pin, slack in ps, then the slew and
@@ -43,6 +44,7 @@ def group_of(pin):
 def read(prefix):
     """worst hold of each endpoint per corner over both modes"""
     worst = {corner: {} for corner in CORNERS}
+    worst["setup"] = {}
     for mode in MODES:
         for corner in CORNERS:
             path = f"{prefix}_{mode}_{corner}_endpoints.tsv"
@@ -63,6 +65,9 @@ def read(prefix):
                 except ValueError:
                     raise SystemExit(f"hold_groups: {path}:{number}: slack {fields[2]!r} is no number")
                 if fields[0] != "hold":
+                    if corner == "ss":
+                        table = worst["setup"]
+                        table[fields[1]] = min(slack, table.get(fields[1], slack))
                     continue
                 count += 1
                 table = worst[corner]
@@ -79,6 +84,7 @@ def main():
     parser.add_argument("--before", required=True, help="prefix of the first measurement")
     parser.add_argument("--after", required=True, help="prefix of the second measurement")
     parser.add_argument("--threshold", type=float, default=10.0, help="ps")
+    parser.add_argument("--setup-threshold", type=float, help="also count setup endpoints at SS under this (ps)")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
@@ -116,6 +122,16 @@ def main():
         out += [f"   * - {name}", f"     - {len(pins):,}",
                 f"     - {ff0:.2f}, {ff1:.2f}", f"     - {ss0:.2f}, {ss1:.2f}",
                 f"     - {under0}, {under1}"]
+    if args.setup_threshold is not None:
+        if not before["setup"] or not after["setup"]:
+            raise SystemExit("hold_groups: a measurement has no setup endpoint at SS")
+        limit = args.setup_threshold
+        out += ["", ".. list-table::", "   :header-rows: 1", "",
+                "   * - setup at SS, both modes", "     - endpoints", "     - worst (ps)",
+                f"     - under {limit:g} ps"]
+        for label, table in (("before", before["setup"]), ("after", after["setup"])):
+            out += [f"   * - {label}", f"     - {len(table):,}", f"     - {min(table.values()):.2f}",
+                    f"     - {sum(slack < limit for slack in table.values()):,}"]
     print("\n".join(out))
 
 

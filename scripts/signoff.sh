@@ -1,9 +1,8 @@
 #!/bin/bash
-# Full sign-off of release 1.1: the 1.0 flow to GDS, the hold ECO on its
-# database, every check of signoff on both databases, the hand-off views from
-# the ECO's database, then the project's own scripts on the ECO's database and
-# netlist. Each step runs even when an earlier one failed, and the last line
-# counts them.
+# Full sign-off of release 1.2: the 1.0 flow to GDS, the hold and leakage ECOs
+# on top of it, every check of signoff on all three databases, then the views
+# and the project's own scripts on the leakage ECO's database. Each step runs
+# even when an earlier one failed, and the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,35 +13,47 @@ RUN_NAME=${RUN_NAME:-}
 LABEL=${RUN_NAME:-at commit $(git describe --always --dirty)}
 source scripts/steps.sh
 
-ECO=build/flow/08_hold_eco
-ECO_SIGNOFF=build/signoff/hold_eco
-ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_hold_eco.gds)
+ECO=build/flow/09_leakage_eco
+ECO_SIGNOFF=build/signoff/leakage_eco
+ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_leakage_eco.gds)
 ECO_REPORTS=(RISK_DB=$ECO.odb RISK_SPEF_DIR=$ECO_SIGNOFF/parasitics)
 
 record=()
 [ "$RECORD" = 1 ] && record=(--record)
 
-# release 1.0: the flow to the stream
-step flow make gds THREADS="$THREADS"
-
-# Sign-off of 1.0 runs beside the ECO on half the threads, and its step is
-# counted once it has ended; its own time is in signoff-background.time.
+# Sign-off of the earlier releases runs in the background on half the threads
+# while the next ECO runs. Its step is counted once it has ended, and its own
+# time is in signoff-NAME.time.
 half=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 mkdir -p build/step_times
-( /usr/bin/time -f '%e %M' -o build/step_times/signoff-background.time \
-    signoff run signoff/jiangxi_cal.toml -j "$half" "${record[@]}" --out build/signoff/full \
-    > build/signoff_full.log 2>&1; echo $? > build/signoff_full.rc ) &
-signoff_pid=$!
+background_signoff() {
+    local name=$1 config=$2
+    ( /usr/bin/time -f '%e %M' -o "build/step_times/signoff-$name-background.time" \
+        signoff run "$config" -j "$half" "${record[@]}" --out "build/signoff/$name" \
+        > "build/signoff_$name.log" 2>&1; echo $? > "build/signoff_$name.rc" ) &
+}
+
+# release 1.0: the flow to the stream
+step flow make gds THREADS="$THREADS"
+background_signoff full signoff/jiangxi_cal.toml
+full_pid=$!
 
 # release 1.1: the hold ECO and its stream
 step hold-eco make hold-eco-gds THREADS="$THREADS"
-wait "$signoff_pid"
+background_signoff hold_eco signoff/jiangxi_cal_hold_eco.toml
+hold_eco_pid=$!
+
+# release 1.2: the leakage ECO and its stream
+step leakage-eco make leakage-eco-gds THREADS="$THREADS"
+wait "$full_pid"
 step signoff bash -c 'cat build/signoff_full.log; exit "$(cat build/signoff_full.rc)"'
+wait "$hold_eco_pid"
+step signoff-hold-eco bash -c 'cat build/signoff_hold_eco.log; exit "$(cat build/signoff_hold_eco.rc)"'
 
-# every check of the ECO's database, both modes, SS, TT and FF
-step signoff-hold-eco signoff run signoff/jiangxi_cal_hold_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
+# every check of the leakage ECO's database, both modes, SS, TT and FF
+step signoff-leakage-eco signoff run signoff/jiangxi_cal_leakage_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
 
-# hand-off views from the ECO's database
+# hand-off views from the leakage ECO's database
 step views make views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 step check-views make check-views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 
@@ -51,17 +62,24 @@ step flow-vs-signoff make flow-vs-signoff
 step flow-vs-signoff-hold-eco make flow-vs-signoff-hold-eco
 step endpoints-vs-signoff-hold-eco make endpoints-vs-signoff-hold-eco
 step hold-groups-hold-eco make hold-groups-hold-eco
+step flow-vs-signoff-leakage-eco make flow-vs-signoff-leakage-eco
+step endpoints-vs-signoff-leakage-eco make endpoints-vs-signoff-leakage-eco
+step hold-groups-leakage-eco make hold-groups-leakage-eco
+step leakage-report make -j3 leakage-report LEAKAGE_RUN="$LABEL"
 step risk-paths make risk-paths "${ECO_REPORTS[@]}"
 step clock-report make clock-report "${ECO_REPORTS[@]}"
 step liberty-compare make liberty-compare THREADS="$THREADS" "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 
-# the project's own checks on the ECO's block
+# the project's own checks on the leakage ECO's block
 step scan-shift make scan-shift SCAN_NETLIST=$ECO.v
 step fourstate make fourstate
 step block-figures make block-figures BLOCK_DB=$ECO.odb
 step netlist-latency make netlist-latency LATENCY_NETLIST=$ECO.v
 step integration-figures make integration-figures "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 step image make image CHECK_DB=$ECO.odb
+
+# content of every stage, for the next build to be compared against
+[ "$RECORD" = 1 ] && step stage-manifest make stage-manifest
 
 # run time and peak memory of every stage and step so far
 # The step's own time file is still empty while it runs, so it is left out.

@@ -1,0 +1,36 @@
+# Sign-off of jiangxi_cal release 1.2: the leakage ECO on the 1.1 database
+# (eco/leakage_eco.tcl), with the same limits and settings as releases 1.0 and 1.1
+include = ["signoff/jiangxi_cal.limits.toml", "signoff/jiangxi_cal.common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/09_leakage_eco.odb"
+gds = "build/flow/jiangxi_cal_leakage_eco.gds"
+
+# The ECO only swaps the threshold flavour of cells in place. The flavours share
+# one footprint and pin layout, so no cell moves and no wire or via changes.
+[frozen]
+start = "build/flow/08_hold_eco.odb"
+keep = ["logic", "pins", "outline", "clock_tree", "placement"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "a leakage ECO after freeze: cells of data paths change flavour in place, and the clock tree, the placement and every wire stay as in release 1.1"
+
+# the release's own targets for the ECO, on top of the limits
+# Leakage at most half of release 1.1's: 1.2065 mW by signoff run in run R15,
+# so 0.603 mW. Power not above release 1.1's 65.060 mW in the same run.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.603
+
+[[goal]]
+figure = "power_mw"
+max = 65.060
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
