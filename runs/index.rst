@@ -3,9 +3,10 @@ Runs
 
 One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
 own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off.
-``signoff.csv`` holds the main figures of run R15, the release run of 1.1, for both sign-off
-configurations (``jiangxi_cal`` on the 1.0 database, ``jiangxi_cal_hold_eco`` on the ECO's),
-written by ``signoff run --record``. The stage run times
+``signoff.csv`` holds the main figures of run R16, the release run of 1.2, for the three sign-off
+configurations (``jiangxi_cal`` on the 1.0 database, ``jiangxi_cal_hold_eco`` on the hold ECO's,
+``jiangxi_cal_leakage_eco`` on the leakage ECO's), written by ``signoff run --record``, and
+``stage_manifest.tsv`` the content hash of each of its stages, written by ``make stage-manifest``. The stage run times
 and peak memory of the fresh-clone runs are in their record. Area is standard-cell area with
 the macros, as the flow reports it.
 
@@ -174,3 +175,57 @@ the macros, as the flow reports it.
      - 0
      - 0
      - 49,709 cells
+   * - :doc:`r16_leakage_eco` (route stage twice more on R15's build)
+     - 6bef915
+     - route, the same routed DEF three times, also on 6 cores
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 49,591 cells
+   * - :doc:`r16_leakage_eco` (leakage ECO on R15's build, slack read in the wrong unit)
+     - 083c468
+     - leakage ECO round 1, 198 misses
+     - -0.29
+     - -0.40
+     - +10.00
+     - 0
+     - not run
+     - 49,709 cells
+   * - :doc:`r16_leakage_eco` (leakage ECO on R15's build)
+     - 083c468
+     - leakage ECO, one round, no miss
+     - +6.99
+     - 0
+     - +10.00
+     - 0
+     - not run
+     - 49,709 cells
+   * - :doc:`r16_leakage_eco` (R16, 1.0 rebuilt)
+     - 45bb033
+     - fresh clone, ``make signoff``, SIGNOFF PASS (``jiangxi_cal``)
+     - +7.07 (sign-off)
+     - 0
+     - +2.41 (sign-off)
+     - 0
+     - 0
+     - 49,715 cells
+   * - :doc:`r16_leakage_eco` (R16, 1.1 rebuilt)
+     - 45bb033
+     - hold ECO, SIGNOFF PASS (``jiangxi_cal_hold_eco``)
+     - +7.07 (sign-off)
+     - 0
+     - +10.02 (sign-off)
+     - 0
+     - 0
+     - 49,720 cells
+   * - :doc:`r16_leakage_eco` (R16, release 1.2)
+     - 45bb033
+     - leakage ECO, SIGNOFF OPEN (``jiangxi_cal_leakage_eco``, leakage goal pending)
+     - +6.94 (sign-off)
+     - 0
+     - +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,720 cells

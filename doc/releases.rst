@@ -1,0 +1,170 @@
+Releases
+========
+
+Each release of ``jiangxi_cal`` is a commit with the fresh-clone sign-off run that it gave. From
+release 1.0 on the RTL and the testbench are frozen, and every later release is an ECO script on
+a copy of the database before it, with a sign-off configuration of its own. ``make`` still
+rebuilds every earlier database, so each release can be compared with the one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Database
+     - Sign-off configuration
+     - Change
+   * - 1.0
+     - 43334a7
+     - R14
+     - ``07_final.odb``
+     - ``signoff/jiangxi_cal.toml``
+     - the block from RTL to GDS
+   * - 1.1
+     - 9f77e54
+     - R15
+     - ``08_hold_eco.odb``
+     - ``signoff/jiangxi_cal_hold_eco.toml``
+     - 8 delay cells at hold endpoints (5 in R16's rebuild)
+   * - 1.2
+     - 45bb033
+     - R16
+     - ``09_leakage_eco.odb``
+     - ``signoff/jiangxi_cal_leakage_eco.toml``
+     - threshold-flavour swaps for leakage
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a leakage ECO, a change after freeze with no RTL, test or flow
+change. ``make leakage-eco`` copies ``08_hold_eco.odb`` and writes
+``build/flow/09_leakage_eco.{odb,def,v,spef}``, from which the views, the GDS (``make
+leakage-eco-gds``) and the ECO's sign-off configuration are made. That configuration has the 1.1
+database as its frozen start, keeps logic, pins, outline, clock tree, placement and every routing
+and via layer, and adds goals for leakage, power, setup and hold. Run R16 built it from a fresh clone and ended
+``SIGNOFF OPEN jiangxi_cal_leakage_eco: 28 passed; open: goals``, with the leakage goal as the one
+open item, so release 1.2 is not signed off on that goal. ``signoff run --release`` passed on the
+1.0 and 1.1 databases (29 and 30 passed) and failed on 1.2 on that goal alone. The run record is
+``runs/r16_leakage_eco.rst``.
+
+How the ECO works
+   Every flop and logic cell below RVT is a candidate, and the clock tree (its buffers and dummy
+   loads, the clock entry buffers and the clock gates, 1,225 cells) stays as it is. The flavours
+   of a cell share one footprint, pin layout and routing obstruction in the kit's abstracts, which
+   the script checks for every pair before the first swap, so a swap moves no cell and changes no
+   wire. The extracted parasitics of the start therefore hold after every swap. In one session
+   with SS and FF and the functional constraints, the candidates are tried from the most setup
+   slack down: a cell goes to RVT (an SLVT cell to LVT if RVT is too slow) when the worst setup
+   through its pins stays at 7 ps or more and its hold does not fall below 7 ps. Both modes are
+   then measured at SS and FF, one corner and mode a session, on a fresh extraction. A miss would
+   send the swapped cells on its worst path back to their start flavour, one at a time.
+
+What changed
+   11,254 cells in one round in R16: 8,974 flops and 2,000 logic cells from LVT to RVT, and 280
+   SLVT cells to LVT or RVT. SLVT fell from 0.87% to 0.31% of the cells. Leakage at TT went from
+   1.2065 to 1.1779 mW in ``signoff run`` (the standard cells' part from 46.4 to 17.8 uW) and
+   power from 65.06 to 64.69 mW. Setup at SS went from +7.07 to +6.94 ps and hold at FF from
+   +10.02 to +10.00 ps. No cell moved, no cell was added or removed and no net was rerouted.
+
+Why leakage did not halve
+   The goal of the release was leakage at most half of release 1.1's, 0.603 mW. The nine SRAM
+   macros leak 1.160 mW in their typical views, which no swap of standard cells touches, so the
+   goal is out of reach. Three attempts were made: the swap by slack, ``repair_timing
+   -recover_power`` (9,538 flavour swaps after 4,831 resizes were taken back, 17.8 uW of
+   standard-cell leakage left at TT against 14.0 uW in the project's report, and its session had
+   to route globally, which
+   changed the wires), and every standard cell in RVT without regard to timing, which leaves
+   1.167 mW at TT. The goal stays in ``signoff/pending``.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a hold ECO, a change after freeze with no RTL, test or flow
+change. ``make hold-eco`` copies ``07_final.odb`` and writes ``build/flow/08_hold_eco.{odb,def,v,spef}``,
+from which the views, the GDS (``make hold-eco-gds``) and the ECO's sign-off configuration, with
+the 1.0 database as its frozen start and goals of 5 ps for setup and hold, are made. Run R15 built
+it from a fresh clone: ``SIGNOFF PASS jiangxi_cal: 28 passed`` and ``SIGNOFF PASS
+jiangxi_cal_hold_eco: 29 passed``, and ``signoff run --release`` passed on both (29 and 30
+passed). The run record is ``runs/r15_hold_eco.rst``.
+
+Cause of the hold gap of 1.0
+   The ECO stage of 1.0 repaired hold with ``repair_timing``, which times the nets that it creates
+   or splits with its placement estimate, not with the SPEF of the routed block. At the sum-bank
+   write data ``u_sum3.u_macro/wd_in[48]`` it read its buffer at +13.7 ps and left the path, which
+   routed and extracted read +2.4 ps. The estimate loaded the two split nets with 1.7 and 2.4 fF
+   too much, 11.3 ps of delay in all. The hold ECO therefore decides on extracted parasitics after
+   every round, one corner and mode a session.
+
+What changed
+   8 ``HB1xp67`` delay cells and no buffer, seven at SRAM write data and one at a scan input. They
+   were legalized into the gaps with no cell of 1.0 moved, and 16 nets were rerouted with no router
+   marker, in one round. Hold at FF went from +2.91 to +8.50 ps (worst endpoint now
+   ``u_sum3.u_macro/wd_in[2]``, which lost 1.95 ps of coupling when a neighbour was rerouted),
+   setup at SS stayed at +11.51 ps, and the endpoints under 10 ps of hold at FF went from 8 to 1.
+
+.. list-table:: Hold by endpoint group, 1.0 and 1.1 (run R15)
+   :header-rows: 1
+
+   * - Endpoint group
+     - Endpoints
+     - Worst hold at FF, 1.0 / 1.1 (ps)
+     - Under 10 ps at FF, 1.0 / 1.1
+   * - SRAM write data
+     - 459
+     - 2.91 / 8.50
+     - 7 / 1
+   * - SRAM address and controls
+     - 93
+     - 10.23 / 10.23
+     - 0 / 0
+   * - flop scan inputs
+     - 9,395
+     - 9.50 / 10.02
+     - 1 / 0
+   * - flop data inputs
+     - 9,389
+     - 10.21 / 10.21
+     - 0 / 0
+   * - clock-gate enables
+     - 35
+     - 95.40 / 95.40
+     - 0 / 0
+   * - output ports
+     - 107
+     - 51.52 / 51.52
+     - 0 / 0
+
+Hold at SS did not change (+23.05 ps). The 1.0 figures here are those of the database that R15
+rebuilt, which is not R14's: from detailed routing on, R15 gave setup +11.51 and hold +2.91 ps
+where R14 had +7.07 and +2.41 ps, while the stages before it repeated R12's figures. At every one
+of the 19,483 setup and 19,478 hold endpoints, in both modes at SS and FF, the ECO's last
+measurement and sign-off differ by at most 0.005 ps. The Liberty views of the ECO's database
+agree with sign-off within 0.8 ps at every port and corner.
+
+R16 rebuilt 1.0 with R14's figures, not R15's (``runs/r16_leakage_eco.rst``), so its hold ECO
+started from +2.41 ps and put five delay cells at SRAM write data, for hold at FF of +10.02 ps and
+``SIGNOFF PASS jiangxi_cal_hold_eco: 29 passed``. Release 1.2 is made from that database.
+
+Release 1.0
+-----------
+
+Release 1.0 contains the RTL, the reference model and its cases, the testbench, the SDC of both
+modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration with the
+locked limits, and the scripts that build and check the hand-off views (``make views``, ``make
+check-views``): GDS, abstract LEF, Liberty at SS and FF (late and early files), routed netlists
+with and without physical cells, SPEF at SS and FF and the SDC of each mode at each corner.
+``doc/integration.rst`` is the integration note for the team that places the block, and
+``doc/liberty_comparison.rst`` compares the Liberty views with sign-off at every port.
+``signoff run --release`` on R14's build ended ``SIGNOFF PASS jiangxi_cal: 29 passed``.
+
+After the release, commit ee3e930 changed how the Liberty views are written. Their clock arcs now
+hold for the BUFx2's slew at the clock pins, and every input carries a capacitance range. In the
+R14 views the port slack differed from sign-off's by a nearly uniform amount per clock and corner,
+up to 8.1 ps at SS. Rebuilt at ee3e930 on R14's database, the views agree with sign-off within
+0.6 ps at every port. The flow and sign-off figures do not depend on the views, so only the views
+and the two generated documents changed.
+
+The hold gap of 1.0 at FF (+2.4 ps at ``u_sum3.u_macro/wd_in[48]``, below the block's own 5 ps)
+and its cause were closed by release 1.1.
