@@ -98,8 +98,8 @@ and on a missing stage database.
 The leakage ECO
 ---------------
 
-Every flop of release 1.1 is LVT, 434 cells are SLVT, and only 11 of the 19,483 setup endpoints
-were within 20 ps of the clock at SS. The ECO (``eco/leakage_eco.tcl``) takes each flop and logic
+In release 1.1, 9,215 of the 9,397 flops are LVT, 434 cells are SLVT, and only 11 of the 19,483
+setup endpoints were within 20 ps of the clock at SS (R15's build; 9 in R16's). The ECO (``eco/leakage_eco.tcl``) takes each flop and logic
 cell below RVT, 12,353 candidates once the 1,225 clock-tree cells are left out, from the most setup
 slack down. A cell moves to RVT, or an SLVT cell to LVT when RVT is too slow, if the worst setup
 through its pins stays at 7 ps or more and its hold does not fall below 7 ps. The session loads SS
@@ -151,7 +151,7 @@ leakage-report``), which weights the states of a cell evenly where sign-off uses
      - not measured
      - wires changed, not usable
    * - every standard cell in RVT, timing ignored
-     - 62,226
+     - 62,226 (taps, decaps and fill included)
      - 6.37
      - 1,166.47
      - not timed
