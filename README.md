@@ -27,7 +27,8 @@ nine SRAMs leak 1.160 mW in their typical views, which a flavour swap of standar
 touch, so no swap reaches 0.603 mW. `signoff run --release` on R16's build then ended `SIGNOFF PASS jiangxi_cal: 29 passed` and
 `SIGNOFF PASS jiangxi_cal_hold_eco: 30 passed`, and `SIGNOFF FAIL jiangxi_cal_leakage_eco: 29
 passed; failed: goals`, since a release run allows nothing open; each record check compared its
-figures with `runs/signoff.csv`. Every other target is met, as the table shows. The RTL and the testbench are frozen (specification,
+figures with `runs/signoff.csv`. Every other target is met, as the table shows. CI (`.ci/run` with an empty HOME) passed at 08c9666,
+8 of 8 steps. The RTL and the testbench are frozen (specification,
 section RTL freeze), and neither ECO changes RTL, test or flow.
 
 The leakage ECO moved 11,254 cells to a slower flavour in place, 9,015 of them flops, with no cell
