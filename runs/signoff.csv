@@ -12,6 +12,7 @@ jiangxi_cal,die_area_um2,34012.2
 jiangxi_cal,excepted_endpoints,360
 jiangxi_cal,exceptions,14
 jiangxi_cal,hold_slack_ns,0.002407
+jiangxi_cal,leakage_power_mw,1.20648
 jiangxi_cal,max_delays_ns,0.8
 jiangxi_cal,period_ns,0.8138
 jiangxi_cal,power_mw,65.0586
@@ -32,6 +33,7 @@ jiangxi_cal_hold_eco,die_area_um2,34012.2
 jiangxi_cal_hold_eco,excepted_endpoints,360
 jiangxi_cal_hold_eco,exceptions,14
 jiangxi_cal_hold_eco,hold_slack_ns,0.010019
+jiangxi_cal_hold_eco,leakage_power_mw,1.20648
 jiangxi_cal_hold_eco,max_delays_ns,0.8
 jiangxi_cal_hold_eco,period_ns,0.8138
 jiangxi_cal_hold_eco,power_mw,65.0586
@@ -52,6 +54,7 @@ jiangxi_cal_leakage_eco,die_area_um2,34012.2
 jiangxi_cal_leakage_eco,excepted_endpoints,360
 jiangxi_cal_leakage_eco,exceptions,14
 jiangxi_cal_leakage_eco,hold_slack_ns,0.01
+jiangxi_cal_leakage_eco,leakage_power_mw,1.17786
 jiangxi_cal_leakage_eco,max_delays_ns,0.8
 jiangxi_cal_leakage_eco,period_ns,0.8138
 jiangxi_cal_leakage_eco,power_mw,64.6946

@@ -10,3 +10,7 @@ database = "07_final"
 synth = "build/flow/synth.v"
 odb = "build/flow/$database.odb"
 gds = "build/flow/jiangxi_cal.gds"
+
+# recorded with the run, unbounded
+[[goal]]
+figure = "leakage_power_mw"

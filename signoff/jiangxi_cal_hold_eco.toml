@@ -25,3 +25,7 @@ min = 0.005
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.005
+
+# recorded with the run, unbounded
+[[goal]]
+figure = "leakage_power_mw"
