@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by working concrete
 cases through it: normal operation, limits, errors and mode changes, and the budgets. The
 figures in the failing cases are hand estimates from the plan, the macro views and the slow
-Liberty. A second reading of the plan found R2-1 to R2-4. Every fix below is in the
+Liberty. A second reading of the plan found R2-1 to R2-4. Every fix in this table is in the
 specification (:doc:`spec`, :doc:`interface`).
 
 .. list-table::
@@ -119,3 +119,86 @@ specification (:doc:`spec`, :doc:`interface`).
      - The ``clk_cal`` half's acknowledge and response flops are not reset. They are set as the
        access takes effect and cleared only when the synchronized request is low.
      - bench ``reset_cal`` (cal reset in each cycle of a transfer)
+
+Release 1.3
+-----------
+
+The plan of release 1.3, which adds ``STATUS`` bit 15 (``delay_clamped``) and ``ID`` version 2
+as an ECO on the routed database of release 1.2, was reviewed once by reading it against the
+requirements and the design as released in 1.2. No flow or simulation was run for the review.
+The runs that cover these findings have not been made yet, so the last column names the check
+that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 12 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - The stress case (``DELAY_SCALE`` = 0x8000) clamps 71 of its 128 delay codes, so the
+       patched design ends the burst with sticky bits 0xFC00 where the committed case expects
+       0x7C00. With the old clear mask bit 15 is still set after the clear, and with a mask
+       widened to bit 15 the compare at the end of the burst fails. The cases are in
+       ``tests/``, outside the patched copy.
+     - blocks the bench, gate-level and mutant checks of 1.3
+     - The patch covers a copy of ``tests/`` as well. The cases are regenerated there with the
+       patched model, and every run of the patched bench names them. New cases give an
+       unclamped 0 and 63 in a burst in which no code clamps.
+     - the patched bench on the patched RTL and on the 1.3 netlist with the regenerated cases
+       (sign-off bench and gatesim of ``jiangxi_cal_clamp_eco``)
+   * - DR-13
+     - The register read-data flops of bits 8, 9 and 15 change (the ``ID`` version and the new
+       status bit). Their fan-in holds the window read mux that lies behind six of release 1.0's
+       ten worst paths (+7.07 ps). Cones transplanted from a fresh synthesis would put
+       unrepaired gates there and load ``win_macro[0]`` (+6.94 ps in 1.2), and the repair cells
+       they remove have names that change from build to build, which an except list cannot
+       name.
+     - blocks the 5 ps setup goal and the frozen check
+     - A minimal netlist edit at each changed D pin (a rewire or one gate), proved by the
+       equivalence check. The slack of these endpoints on 1.2 is checked first, and the except
+       list names only cells of the edit.
+     - the ECO's timing of the three endpoints before and after; sign-off equiv and frozen of
+       ``jiangxi_cal_clamp_eco``
+   * - DR-14
+     - A new flop placed near its load (the event flop by the sticky bit in the north-east, the
+       code-side flag by the egress) lands about 50 um from the leaf that clocks it. The leaves
+       were sized at 12 sinks within 15 um because 16 sinks within 20 um gave 66 ps of clock
+       slew at TT against the 60 ps limit.
+     - blocks sign-off on clock slew and moves the leaf's arrivals
+     - Each new flop is placed inside its leaf, beside the register it extends. Only new gates
+       go near their loads.
+     - sign-off clocks (slew at the registers); the ECO's leaf span report
+   * - DR-15
+     - The router also moves wires of neighbouring nets, and a retry after DRT-1231 can destroy
+       wires of other nets. Slack has moved by up to 7 ps in this way. With 573 endpoints within
+       20 ps and the worst 1.9 ps above the goal, a locked start cell leaves no remedy.
+     - degrades margin, can miss the 5 ps goal
+     - Every endpoint is timed at SS and FF on a fresh extraction after the last route. A start
+       path under 5 ps goes back to the faster flavour in place.
+     - the ECO's last measurement against sign-off at every endpoint
+       (``make endpoints-vs-signoff-clamp-eco``)
+   * - DR-16
+     - The scan shift check compares the traced chains with the chain file of 1.0's clock tree
+       stage, where a chain of 1,176 flops fails. The four-state simulation uses the locked
+       four-state bench, which expects version 1, and the netlist latency script takes its
+       bench from the design file of 1.0.
+     - blocks the project's own checks of 1.3
+     - ``scripts/scan_shift.py`` is given the ECO's own chain report. ``scripts/fourstate.sh``
+       takes the design file and the four-state bench (``--design``, ``--bench``), and
+       ``scripts/netlist_latency.sh`` takes the design file (``--design``), whose bench entry
+       gives the bench files and the workload run's plusargs. The patched copy of the
+       four-state bench expects version 2.
+     - ``make signoff`` steps ``scan-shift``, ``fourstate`` and ``netlist-latency`` on the 1.3
+       database
+   * - DR-17
+     - A ``clk_cal`` reset just before a clamped code record leaves cannot fail as a test,
+       because the reset clears the status bit whatever the record did.
+     - minor
+     - An ``ABORT`` in that cycle instead, and a ``rst_cfg_n`` reset alone after the bit is
+       set.
+     - the patched bench's clamp runs (``ABORT`` before a clamped record leaves, ``rst_cfg_n``
+       reset alone)

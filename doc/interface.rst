@@ -261,8 +261,8 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4A43_01nn
-     - 31:16 0x4A43, 15:8 version 1, 7:0 ``CONTEXTS`` (nn)
+     - 0x4A43_02nn
+     - 31:16 0x4A43, 15:8 version 2, 7:0 ``CONTEXTS`` (nn)
    * - 0x0004
      - ``COMMAND``
      - WO
@@ -273,7 +273,8 @@ Register map
      - RO, W1C
      - 0x0000_0001
      - 0 idle, 1 armed, 2 streaming; sticky: 8 stream fault, 9 arm refused,
-       10 reference corrected, 11 reference uncorrectable, 12 step, 13 saturated, 14 fit invalid
+       10 reference corrected, 11 reference uncorrectable, 12 step, 13 saturated, 14 fit invalid,
+       15 delay clamped
    * - 0x000C
      - ``BURSTS``
      - RO
@@ -345,7 +346,9 @@ Register map
      -
      - half h of fit word m (0 to 2) of chain c, element e
 
-Unused bits of a register read as zero and ignore writes.
+Unused bits of a register read as zero and ignore writes. Release 1.3 added ``STATUS`` bit 15
+and raised the ``ID`` version from 1 to 2. Databases of earlier releases read version 1 and have
+no bit 15, which there reads as zero like any unused bit.
 
 Status bits 0 to 2 show the engine's state: ``idle`` means not armed, no burst in progress, and no
 drain, estimate, fit or output record pending. ``armed`` means waiting for the first beat, and
@@ -353,6 +356,14 @@ drain, estimate, fit or output record pending. ``armed`` means waiting for the f
 sticky bit clears it. Bit 12 is set by any estimate record whose step bit is set, bit 13 by
 any sum-bank add that clamps, and bit 14 by any invalid fit. When a sticky event and its clear meet in one cycle, the event wins and the
 bit stays set.
+
+Bit 15 (``delay_clamped``) is set in the cycle in which a code record leaves on ``est_*`` whose
+true-time-delay code was clamped, that is, whose ``floor((-b x DELAY_SCALE + 2^19) / 2^20)`` lay
+below 0 or above 63 (:doc:`spec`, Fit). It lets software tell a clamped code from a true 0 or
+63, which the code record cannot show. A record with the fit-invalid bit never sets it, and a
+record dropped by ``ABORT`` or by a ``clk_cal`` reset sets nothing. As for bits 8 to 14, the
+event wins over a clear in the same cycle. The bit is cleared by writing 1 and by ``rst_cal_n``,
+and by nothing else, so an arm, an ``ABORT`` or a ``rst_cfg_n`` reset leaves it set.
 
 A reference write stores ``wdata XOR FLIP_DATA`` as data and ``encode(wdata) XOR FLIP_CHECK``
 as check bits, so a test can place any error pattern. ``FLIP_DATA`` and ``FLIP_CHECK`` keep their

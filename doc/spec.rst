@@ -302,6 +302,14 @@ magnitude, so it fits 16 bits signed; ``a`` fits 23 bits. When ``D <= 0`` (all w
 subband, or none) the fit is invalid: both codes, ``b`` and ``a`` are zero, the fit-invalid bit
 is set in the code record and ``STATUS`` bit 14 is set.
 
+The code record has no free bit to show that the true-time-delay code was clamped, so from
+release 1.3 ``STATUS`` bit 15 (``delay_clamped``) does. It is set in the cycle in which a code
+record leaves on ``est_*`` whose ``floor((-b x DELAY_SCALE + 2^19) / 2^20)`` lay below 0 or above
+63. A record with the fit-invalid bit never sets it, and a record dropped by ``ABORT`` or by a
+``clk_cal`` reset sets nothing. For example, with ``DELAY_SCALE`` = 0x8000 a slope of b = -2016
+gives floor(63.5) = 63, a true 63, while b = -2048 gives 64, which is clamped to 63 and sets the
+bit. The bit's clearing is given with the other status bits in :doc:`interface` (Register map).
+
 The codes and the fit-invalid bit are written back into the element's fit words, and the code
 record leaves. One chain's fit ends within 2,048 cycles of its last estimate, so it never queues
 behind the next chain, and the last codes of a burst leave within 4,096 cycles of its last beat.
@@ -410,6 +418,14 @@ array-controller sequencers hard-code this value. The routed runs so far (R07 on
 no RTL change: every miss they found was met in the flow, the constraints or the sign-off
 configuration. From now on an RTL change needs a reason from a report, a review or a failing
 test, and the latency stays at 30.
+
+Release 1.3 changes the RTL to add ``STATUS`` bit 15 and ``ID`` version 2, because software
+could not tell a clamped delay code from a true 0 or 63 without recomputing it from the slope and
+``DELAY_SCALE``. The change is made as an ECO on the routed database of release 1.2. One patch
+covers the RTL, the model, the testbench and the cases, and it is applied to a copy in the build,
+so ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay as released. Ports, pins, record formats,
+the latency of 30 cycles, the 4,096-cycle bound on the codes and every other register are
+unchanged. Databases of earlier releases read ``ID`` version 1 and have no bit 15.
 
 Clocking and resets
 -------------------
