@@ -14,12 +14,18 @@ step model python3 -m unittest model/test_cal_model.py
 regenerated=build/ci/cases
 step cases bash -c "rm -rf $regenerated && python3 tests/gen_cases.py --out $regenerated >/dev/null && diff -r -q -x README.rst tests/cases $regenerated"
 
-# the ECO configurations of releases 1.1 and 1.2 read
+# the ECO configurations of releases 1.1 to 1.3 read
 step validate-hold-eco signoff validate signoff/jiangxi_cal_hold_eco.toml
 step validate-leakage-eco signoff validate signoff/jiangxi_cal_leakage_eco.toml
+step validate-clamp-eco signoff validate signoff/jiangxi_cal_clamp_eco.toml
 
 # sources, bench, coverage and mutants
 step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
+
+# release 1.3: the patch applies, the patched model passes its tests and
+# regenerates the cases, and the patched bench passes on the patched RTL
+step clamp-copy make clamp-copy
+step clamp-bench signoff run signoff/jiangxi_cal_clamp_eco.toml --only design,bench -j "$THREADS" --out build/signoff/ci-clamp-bench
 
 # the flow through global placement, then its placed database
 step place make place THREADS="$THREADS"

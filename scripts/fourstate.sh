@@ -1,8 +1,8 @@
 #!/bin/bash
-# Four-state simulation of the RTL in Icarus, with tb/fourstate_tb.v.
-# Usage: scripts/fourstate.sh [FILE.v ...]
-# A file given here stands in for the design file of the same name, for example
-# a copy with a reset taken out, to see the check fail.
+# Four-state simulation of the RTL in Icarus
+# Usage: scripts/fourstate.sh [--design DESIGN.json] [--bench BENCH.v] [FILE.v ...]
+# Paths are taken from the project's root. A FILE stands in for the design file of
+# the same name, for example a copy with a reset taken out, to see the check fail.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -15,6 +15,22 @@ fail() {
     exit 1
 }
 
+# options
+design=design.json
+bench=tb/fourstate_tb.v
+while [ "$#" -gt 0 ]; do
+    case "$1" in
+        --design) [ "$#" -ge 2 ] || fail "--design needs a file"; design=$2; shift 2 ;;
+        --bench) [ "$#" -ge 2 ] || fail "--bench needs a file"; bench=$2; shift 2 ;;
+        --) shift; break ;;
+        -*) fail "unknown option $1" ;;
+        *) break ;;
+    esac
+done
+[ -f "$design" ] || fail "no design file $design"
+[ -f "$bench" ] || fail "no four-state bench $bench"
+echo "fourstate: RTL of $design, bench $bench"
+
 for tool in iverilog vvp python3; do
     command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
@@ -25,8 +41,12 @@ cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 [ -f "$cell_model" ] || fail "no cell model $cell_model"
 
 # design files, with any replacements
-design_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-    || fail "design.json cannot be read"
+design_files=$(python3 -c '
+import json, sys
+files = json.load(open(sys.argv[1])).get("files")
+if not files or not all(isinstance(name, str) for name in files):
+    sys.exit("no list of files")
+print(" ".join(files))' "$design") || fail "$design names no RTL files"
 sources=()
 for file in $design_files; do
     for replacement in "$@"; do
@@ -45,7 +65,7 @@ sram_models=(rtl/sram/*.v)
 
 # build
 if ! iverilog -g2012 -s fourstate_tb -o "$out/fourstate.vvp" \
-        "${sources[@]}" "${sram_models[@]}" "$cell_model" tb/fourstate_tb.v > "$out/compile.log" 2>&1; then
+        "${sources[@]}" "${sram_models[@]}" "$cell_model" "$bench" > "$out/compile.log" 2>&1; then
     tail -20 "$out/compile.log"
     fail "iverilog failed, see $out/compile.log"
 fi
