@@ -186,6 +186,48 @@ $(LEAKAGE_ECO).odb: $(LEAKAGE_ECO).key | $(HOLD_ECO).odb
 $(FLOW_DIR)/jiangxi_cal_leakage_eco.gds: $(LEAKAGE_ECO).odb $(FLOW_DIR)/klayout.lyt
 	$(call stream,$(LEAKAGE_ECO).def,10_leakage_eco_gds)
 
+# Release 1.3: the delay-clamp status bit, a functional ECO on the 1.2 database
+# (09_leakage_eco.odb). The RTL, model, bench and case change is one patch,
+# applied to a copy of rtl/, model/, tb/ and tests/ under build/clamp, where the
+# cases are regenerated with the patched model. The copy is synthesized with the
+# frozen recipe for the equivalence check of the edited netlist.
+CLAMP_DIR ?= build/clamp
+CLAMP_PATCH = eco/clamp_eco.patch
+CLAMP_ECO = $(FLOW_DIR)/10_clamp_eco
+CLAMP_CHAINS = $(FLOW_DIR)/10_clamp_eco_chains.txt
+.PHONY: clamp-copy clamp-synth clamp-eco clamp-eco-gds
+clamp-copy: $(CLAMP_DIR)/patched
+clamp-synth: $(CLAMP_DIR)/synth.v
+clamp-eco: $(CLAMP_ECO).odb
+clamp-eco-gds: $(FLOW_DIR)/jiangxi_cal_clamp_eco.gds
+
+$(CLAMP_DIR)/patched: $(CLAMP_PATCH) $(shell find rtl model tb tests -type f -not -name '*.pyc')
+	rm -rf $(CLAMP_DIR)/rtl $(CLAMP_DIR)/model $(CLAMP_DIR)/tb $(CLAMP_DIR)/tests $@
+	mkdir -p $(CLAMP_DIR)
+	cp -r rtl model tb tests $(CLAMP_DIR)/
+	rm -rf $(CLAMP_DIR)/model/__pycache__
+	patch -p1 -d $(CLAMP_DIR) --no-backup-if-mismatch < $(CLAMP_PATCH)
+	python3 $(CLAMP_DIR)/tests/gen_cases.py --out $(CLAMP_DIR)/tests/cases > $(CLAMP_DIR)/cases.log
+	python3 -m unittest $(CLAMP_DIR)/model/test_cal_model.py 2>&1 | tail -3
+	touch $@
+
+$(CLAMP_DIR)/synth.v: $(CLAMP_DIR)/patched flow/libraries.tcl flow/synth.tcl
+	@mkdir -p $(CLAMP_DIR)/reports
+	FLOW_DIR=$(CLAMP_DIR) REPORT_DIR=$(CLAMP_DIR)/reports SYNTH_NETLIST=$@ \
+		SYNTH_RTL="$(sort $(wildcard $(CLAMP_DIR)/rtl/*.v))" yosys -c flow/synth.tcl -q -l $(CLAMP_DIR)/synth.log
+
+$(CLAMP_ECO).key: $(LEAKAGE_ECO).key FORCE
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/final_report.tcl eco/clamp_eco.tcl,$(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET),$<)
+
+$(CLAMP_ECO).odb: $(CLAMP_ECO).key | $(LEAKAGE_ECO).odb
+	ECO_START=$(LEAKAGE_ECO).odb ECO_FAST=$(HOLD_ECO).odb ECO_OUT=$(notdir $(CLAMP_ECO)) \
+		ECO_CHAINS_IN=$(REPORT_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(CLAMP_CHAINS) \
+		$(MEASURE) $(LOG_DIR)/10_clamp_eco.time \
+		$(OPENROAD) eco/clamp_eco.tcl 2>&1 | tee $(LOG_DIR)/10_clamp_eco.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/jiangxi_cal_clamp_eco.gds: $(CLAMP_ECO).odb $(FLOW_DIR)/klayout.lyt
+	$(call stream,$(CLAMP_ECO).def,11_clamp_eco_gds)
+
 # the flow's final figures against a sign-off run's, as a table
 SIGNOFF_RUN ?= build/signoff/full
 .PHONY: flow-vs-signoff flow-vs-signoff-hold-eco parasitics-gap
@@ -222,6 +264,20 @@ hold-groups-leakage-eco: $(LEAKAGE_ECO).odb
 	python3 scripts/hold_groups.py --before $(REPORT_DIR)/leakage_round0 --after $(LEAKAGE_LAST) --setup-threshold 20 \
 		> $(REPORT_DIR)/hold_groups_leakage_eco.rst
 
+# the same for the clamp ECO, with the leakage ECO's last measurement as before
+SIGNOFF_CLAMP_ECO ?= build/signoff/clamp_eco
+CLAMP_LAST = $(REPORT_DIR)/$$(cat $(REPORT_DIR)/clamp_eco/last_measure)
+.PHONY: flow-vs-signoff-clamp-eco endpoints-vs-signoff-clamp-eco hold-groups-clamp-eco
+flow-vs-signoff-clamp-eco: $(CLAMP_ECO).odb
+	python3 scripts/flow_vs_signoff.py $(CLAMP_LAST) $(SIGNOFF_CLAMP_ECO) $(REPORT_DIR)/flow_vs_signoff_clamp_eco.rst
+endpoints-vs-signoff-clamp-eco: $(CLAMP_ECO).odb
+	python3 scripts/endpoint_compare.py --flow $(CLAMP_LAST) --signoff $(SIGNOFF_CLAMP_ECO) \
+		> $(REPORT_DIR)/endpoints_vs_signoff_clamp_eco.rst
+hold-groups-clamp-eco: $(CLAMP_ECO).odb
+	awk -F'\t' '$$1 == "added" { print $$2 }' $(REPORT_DIR)/clamp_eco/cells.txt > $(REPORT_DIR)/clamp_eco/added.txt
+	python3 scripts/hold_groups.py --before $(LEAKAGE_LAST) --after $(CLAMP_LAST) --setup-threshold 20 \
+		--added $(REPORT_DIR)/clamp_eco/added.txt > $(REPORT_DIR)/hold_groups_clamp_eco.rst
+
 # the global-route estimate against extraction at every endpoint, for the route stage's margins
 parasitics-gap: $(FLOW_DIR)/06_route.odb
 	REPORT_DB=$(FLOW_DIR)/06_groute.odb REPORT_NAME=groute REPORT_ESTIMATE=global_route REPORT_ENDPOINTS=1 \
@@ -233,7 +289,7 @@ parasitics-gap: $(FLOW_DIR)/06_route.odb
 # Content hash of every stage, from the DEF and netlist that OpenROAD writes of
 # its database, and the check of a build against it. Neither target builds a
 # missing stage, so a missing database fails the script instead.
-MANIFEST_STAGES ?= synth 02_floorplan 03_pdn 04_place 05_cts 06_groute 06_route 06_eco 07_final 08_hold_eco 09_leakage_eco
+MANIFEST_STAGES ?= synth 02_floorplan 03_pdn 04_place 05_cts 06_groute 06_route 06_eco 07_final 08_hold_eco 09_leakage_eco 10_clamp_eco
 MANIFEST ?= runs/stage_manifest.tsv
 MANIFEST_WORK ?= $(REPORT_DIR)/manifest
 .PHONY: stage-manifest stage-manifest-check
@@ -337,16 +393,26 @@ image: $(CHECK_DB)
 	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/layout.boxes openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/layout.boxes $(REPORT_DIR)/$(basename $(notdir $<)).png
 
+# the cells that the functional ECO added, drawn in magenta with 5 um around them
+.PHONY: clamp-zoom
+clamp-zoom: $(CLAMP_ECO).odb
+	awk -F'\t' '$$1 == "added" { print $$2 }' $(REPORT_DIR)/clamp_eco/cells.txt > $(REPORT_DIR)/clamp_zoom.names
+	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/clamp_zoom.boxes IMAGE_HIGHLIGHT=$(REPORT_DIR)/clamp_zoom.names \
+		openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/clamp_zoom.boxes $(REPORT_DIR)/clamp_zoom.png zoom
+
 # the project's own checks of the routed block
 BLOCK_DB ?= $(FLOW_DIR)/07_final.odb
 SCAN_NETLIST ?= $(FLOW_DIR)/07_final.v
 LATENCY_NETLIST ?= $(FLOW_DIR)/07_final.v
+DESIGN_FILE ?= design.json
+FOURSTATE_BENCH ?= tb/fourstate_tb.v
 .PHONY: scan-shift fourstate block-figures netlist-latency
-scan-shift: $(FLOW_DIR)/07_final.odb
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(REPORT_DIR)/scan_chains.txt build/scan_shift/final
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_REPORT) build/scan_shift/final
 
 fourstate:
-	scripts/fourstate.sh
+	scripts/fourstate.sh --design $(DESIGN_FILE) --bench $(FOURSTATE_BENCH)
 
 block-figures: $(BLOCK_DB)
 	@mkdir -p build/block_figures
@@ -355,7 +421,7 @@ block-figures: $(BLOCK_DB)
 
 # A missing netlist fails the script rather than starting a build.
 netlist-latency:
-	scripts/netlist_latency.sh $(LATENCY_NETLIST)
+	scripts/netlist_latency.sh --design $(DESIGN_FILE) $(LATENCY_NETLIST)
 
 # known-risk paths and the ten worst paths on the routed block with sign-off's
 # parasitics, one session a mode and corner (setup at SS, hold at FF)

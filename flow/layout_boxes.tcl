@@ -8,9 +8,20 @@ proc emit {kind box} {
     puts $handle [format "%s %.3f %.3f %.3f %.3f" $kind [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 emit die [$block getDieArea]
+
+# cells named in IMAGE_HIGHLIGHT, one a line, are drawn apart
+set highlight [dict create]
+if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+    set list [open $::env(IMAGE_HIGHLIGHT)]
+    foreach name [split [string trim [read $list]] \n] { dict set highlight $name 1 }
+    close $list
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[dict exists $highlight [$inst getName]]} {
+        emit new [$inst getBBox]
+        dict unset highlight [$inst getName]
+    } elseif {[$master isBlock]} {
         emit macro [$inst getBBox]
     } elseif {[string match TAPCELL* [$master getName]]} {
         emit tap [$inst getBBox]
@@ -33,3 +44,4 @@ foreach bterm [$block getBTerms] {
     }
 }
 close $handle
+if {[dict size $highlight]} { error "no cell named [lindex [dict keys $highlight] 0]" }

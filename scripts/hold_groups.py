@@ -86,14 +86,22 @@ def main():
     parser.add_argument("--threshold", type=float, default=10.0, help="ps")
     parser.add_argument("--setup-threshold", type=float, help="also count setup endpoints at SS under this (ps)")
     parser.add_argument("--title", default="")
+    parser.add_argument("--added", help="file of cells that the change added, a name a line: their endpoints "
+                        "may be new, and are listed apart")
     args = parser.parse_args()
 
     before, after = read(args.before), read(args.after)
+    added = set()
+    if args.added:
+        with open(args.added) as handle:
+            added = {line.strip() for line in handle if line.strip()}
     # cells that a change adds have endpoints of their own only if they are flops
-    if set(before["ff"]) != set(after["ff"]):
-        gone = sorted(set(before["ff"]) - set(after["ff"]))[:3]
-        new = sorted(set(after["ff"]) - set(before["ff"]))[:3]
-        raise SystemExit(f"hold_groups: the measurements time different endpoints (only before: {gone}, only after: {new})")
+    gone = sorted(set(before["ff"]) - set(after["ff"]))
+    new = sorted(set(after["ff"]) - set(before["ff"]))
+    unlisted = [pin for pin in new if pin.rsplit("/", 1)[0] not in added]
+    if gone or unlisted:
+        raise SystemExit(f"hold_groups: the measurements time different endpoints (only before: {gone[:3]}, "
+                         f"only after and not added: {unlisted[:3]})")
 
     rows = {name: [] for name, _ in GROUPS}
     for pin in before["ff"]:
@@ -122,6 +130,11 @@ def main():
         out += [f"   * - {name}", f"     - {len(pins):,}",
                 f"     - {ff0:.2f}, {ff1:.2f}", f"     - {ss0:.2f}, {ss1:.2f}",
                 f"     - {under0}, {under1}"]
+    if new:
+        out += ["", ".. list-table::", "   :header-rows: 1", "",
+                "   * - endpoint of an added cell", "     - hold at FF (ps)", "     - hold at SS (ps)"]
+        for pin in new:
+            out += [f"   * - ``{pin}``", f"     - {after['ff'][pin]:.2f}", f"     - {after['ss'][pin]:.2f}"]
     if args.setup_threshold is not None:
         if not before["setup"] or not after["setup"]:
             raise SystemExit("hold_groups: a measurement has no setup endpoint at SS")

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Full sign-off of release 1.2: the 1.0 flow to GDS, the hold and leakage ECOs
-# on top of it, every check of signoff on all three databases, then the views
-# and the project's own scripts on the leakage ECO's database. Each step runs
-# even when an earlier one failed, and the last line counts them.
+# Full sign-off of release 1.3: the 1.0 flow to GDS, the hold, leakage and
+# delay-clamp ECOs on top of it, every check of signoff on all four databases,
+# then the views and the project's own scripts on the clamp ECO's database. Each
+# step runs even when an earlier one failed, and the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,17 +13,20 @@ RUN_NAME=${RUN_NAME:-}
 LABEL=${RUN_NAME:-at commit $(git describe --always --dirty)}
 source scripts/steps.sh
 
-ECO=build/flow/09_leakage_eco
-ECO_SIGNOFF=build/signoff/leakage_eco
-ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_leakage_eco.gds)
+ECO=build/flow/10_clamp_eco
+ECO_SIGNOFF=build/signoff/clamp_eco
+ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_clamp_eco.gds)
 ECO_REPORTS=(RISK_DB=$ECO.odb RISK_SPEF_DIR=$ECO_SIGNOFF/parasitics)
+# the patched design, its four-state bench and the ECO's own scan chains
+ECO_CHECKS=(DESIGN_FILE=eco/clamp_design.json FOURSTATE_BENCH=build/clamp/tb/fourstate_tb.v
+    SCAN_REPORT=build/flow/10_clamp_eco_chains.txt)
 
 record=()
 [ "$RECORD" = 1 ] && record=(--record)
 
 # Sign-off of the earlier releases runs in the background on half the threads
 # while the next ECO runs. Its step is counted once it has ended, and its own
-# time is in signoff-NAME.time.
+# time is in signoff-NAME-background.time.
 half=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 mkdir -p build/step_times
 background_signoff() {
@@ -32,6 +35,12 @@ background_signoff() {
         signoff run "$config" -j "$half" "${record[@]}" --out "build/signoff/$name" \
         > "build/signoff_$name.log" 2>&1; echo $? > "build/signoff_$name.rc" ) &
 }
+background_result() {
+    local name=$1
+    cat "build/signoff_$name.log"
+    exit "$(cat "build/signoff_$name.rc")"
+}
+export -f background_result
 
 # release 1.0: the flow to the stream
 step flow make gds THREADS="$THREADS"
@@ -46,14 +55,28 @@ hold_eco_pid=$!
 # release 1.2: the leakage ECO and its stream
 step leakage-eco make leakage-eco-gds THREADS="$THREADS"
 wait "$full_pid"
-step signoff bash -c 'cat build/signoff_full.log; exit "$(cat build/signoff_full.rc)"'
+step signoff bash -c 'background_result full'
+background_signoff leakage_eco signoff/jiangxi_cal_leakage_eco.toml
+leakage_eco_pid=$!
+
+# release 1.3: the patched copy, its synthesis, the clamp ECO and its stream
+step clamp-copy make clamp-copy
+step clamp-synth make clamp-synth
+step clamp-eco make clamp-eco-gds THREADS="$THREADS"
 wait "$hold_eco_pid"
-step signoff-hold-eco bash -c 'cat build/signoff_hold_eco.log; exit "$(cat build/signoff_hold_eco.rc)"'
+step signoff-hold-eco bash -c 'background_result hold_eco'
 
-# every check of the leakage ECO's database, both modes, SS, TT and FF
-step signoff-leakage-eco signoff run signoff/jiangxi_cal_leakage_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
+# every check of the clamp ECO's database, both modes, SS, TT and FF
+step signoff-clamp-eco signoff run signoff/jiangxi_cal_clamp_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
+wait "$leakage_eco_pid"
+step signoff-leakage-eco bash -c 'background_result leakage_eco'
 
-# hand-off views from the leakage ECO's database
+# leakage_power_mw of each configuration, which signoff's record leaves out
+[ "$RECORD" = 1 ] && step record-leakage python3 scripts/record_figures.py --figure leakage_power_mw \
+    --csv runs/signoff.csv jiangxi_cal=build/signoff/full jiangxi_cal_hold_eco=build/signoff/hold_eco \
+    jiangxi_cal_leakage_eco=build/signoff/leakage_eco jiangxi_cal_clamp_eco=$ECO_SIGNOFF
+
+# hand-off views from the clamp ECO's database
 step views make views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 step check-views make check-views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 
@@ -66,17 +89,21 @@ step flow-vs-signoff-leakage-eco make flow-vs-signoff-leakage-eco
 step endpoints-vs-signoff-leakage-eco make endpoints-vs-signoff-leakage-eco
 step hold-groups-leakage-eco make hold-groups-leakage-eco
 step leakage-report make -j3 leakage-report LEAKAGE_RUN="$LABEL"
+step flow-vs-signoff-clamp-eco make flow-vs-signoff-clamp-eco
+step endpoints-vs-signoff-clamp-eco make endpoints-vs-signoff-clamp-eco
+step hold-groups-clamp-eco make hold-groups-clamp-eco
 step risk-paths make risk-paths "${ECO_REPORTS[@]}"
 step clock-report make clock-report "${ECO_REPORTS[@]}"
 step liberty-compare make liberty-compare THREADS="$THREADS" "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 
-# the project's own checks on the leakage ECO's block
-step scan-shift make scan-shift SCAN_NETLIST=$ECO.v
-step fourstate make fourstate
+# the project's own checks on the clamp ECO's block
+step scan-shift make scan-shift SCAN_NETLIST=$ECO.v "${ECO_CHECKS[@]}"
+step fourstate make fourstate "${ECO_CHECKS[@]}"
 step block-figures make block-figures BLOCK_DB=$ECO.odb
-step netlist-latency make netlist-latency LATENCY_NETLIST=$ECO.v
-step integration-figures make integration-figures "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
+step netlist-latency make netlist-latency LATENCY_NETLIST=$ECO.v "${ECO_CHECKS[@]}"
+step integration-figures make integration-figures "${ECO_VIEWS[@]}" "${ECO_CHECKS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 step image make image CHECK_DB=$ECO.odb
+step clamp-zoom make clamp-zoom
 
 # content of every stage, for the next build to be compared against
 [ "$RECORD" = 1 ] && step stage-manifest make stage-manifest
