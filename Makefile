@@ -441,13 +441,16 @@ $(RISK_DIR)/risk_paths_%.txt: $(RISK_DB) $(wildcard $(RISK_SPEF_DIR)/*.spef) $(S
 
 # clock figures on the routed block with sign-off's parasitics, one session a corner
 CLOCK_CORNERS = SS TT FF
+# leaf nets reported one by one, from a file of a net a line (the clamp ECO's leaves.txt)
+CLOCK_LEAVES ?=
 .PHONY: clock-report
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(RISK_DIR)/clocks_$(corner).txt)
 
 $(RISK_DIR)/clocks_%.txt: $(RISK_DB) $(wildcard $(RISK_SPEF_DIR)/*.spef) $(SDC_FUNC) flow/libraries.tcl scripts/clock_report.tcl
 	@mkdir -p $(RISK_DIR)
-	DB=$(RISK_DB) SPEF=$(RISK_SPEF_DIR)/$*.spef CORNER=$* OUT=$@ openroad -exit -no_init -threads 2 scripts/clock_report.tcl \
-		2>&1 | tee $(RISK_DIR)/clocks_$*.log | grep -E '^(CLOCK REPORT|  clk_|  port)'; exit $${PIPESTATUS[0]}
+	DB=$(RISK_DB) SPEF=$(RISK_SPEF_DIR)/$*.spef CORNER=$* OUT=$@ LEAVES=$(CLOCK_LEAVES) \
+		openroad -exit -no_init -threads 2 scripts/clock_report.tcl \
+		2>&1 | tee $(RISK_DIR)/clocks_$*.log | grep -E '^(CLOCK REPORT|  clk_|  port|  leaf)'; exit $${PIPESTATUS[0]}
 
 # leakage by corner, threshold flavour and cell class, before and after a change
 # of flavours, one session a database and corner (make -j3 runs three at once)

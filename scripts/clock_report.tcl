@@ -114,6 +114,29 @@ foreach clock {clk_cal clk_cfg} {
     say $text
 }
 
+# leaves named in LEAVES (a net a line, '#' lines skipped): sinks, slew and spread of arrival
+if {[info exists ::env(LEAVES)] && $::env(LEAVES) ne ""} {
+    set handle [open $::env(LEAVES)]
+    set names [lsearch -all -inline -not -regexp [split [string trim [read $handle]] \n] {^(#|leaf\t)}]
+    close $handle
+    if {![llength $names]} { fail "$::env(LEAVES) names no leaf" }
+    foreach line $names {
+        set name [lindex [split $line \t] 0]
+        set net [get_nets -quiet $name]
+        if {$net eq ""} { fail "no clock net $name" }
+        set slews {}
+        set arrivals {}
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            lappend slews [get_property $pin slew_max]
+            lappend arrivals [nominal_arrival $pin]
+        }
+        if {![llength $slews]} { fail "clock net $name has no sink" }
+        set arrivals [lsort -real $arrivals]
+        say [format "  leaf %s: %d sinks, worst slew %.1f ps, arrival %.1f to %.1f ps" $name [llength $slews] \
+            [tcl::mathfunc::max {*}$slews] [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+}
+
 set handle [open $::env(OUT) w]
 puts $handle [join $lines \n]
 close $handle

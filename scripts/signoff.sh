@@ -93,7 +93,11 @@ step flow-vs-signoff-clamp-eco make flow-vs-signoff-clamp-eco
 step endpoints-vs-signoff-clamp-eco make endpoints-vs-signoff-clamp-eco
 step hold-groups-clamp-eco make hold-groups-clamp-eco
 step risk-paths make risk-paths "${ECO_REPORTS[@]}"
-step clock-report make clock-report "${ECO_REPORTS[@]}"
+# the leaves that gained a register, on 1.2 and on 1.3
+LEAVES=CLOCK_LEAVES=build/flow/reports/clamp_eco/leaves.txt
+step clock-report-leakage-eco make clock-report RISK_DB=build/flow/09_leakage_eco.odb \
+    RISK_SPEF_DIR=build/signoff/leakage_eco/parasitics RISK_DIR=build/risk_paths_leakage_eco "$LEAVES"
+step clock-report make clock-report "${ECO_REPORTS[@]}" "$LEAVES"
 step liberty-compare make liberty-compare THREADS="$THREADS" "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 
 # the project's own checks on the clamp ECO's block
