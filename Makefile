@@ -278,6 +278,17 @@ hold-groups-clamp-eco: $(CLAMP_ECO).odb
 	python3 scripts/hold_groups.py --before $(LEAKAGE_LAST) --after $(CLAMP_LAST) --setup-threshold 20 \
 		--added $(REPORT_DIR)/clamp_eco/added.txt > $(REPORT_DIR)/hold_groups_clamp_eco.rst
 
+# the run record's tables of the clamp ECO, from its reports and both sign-off runs
+CLAMP_TABLES_RUN ?= at commit $(shell git describe --always --dirty)
+CLAMP_TABLES ?= $(REPORT_DIR)/clamp_tables.rst
+.PHONY: clamp-tables
+clamp-tables: $(CLAMP_ECO).odb
+	python3 scripts/clamp_tables.py --eco $(REPORT_DIR)/clamp_eco --before $(LEAKAGE_LAST) --after $(CLAMP_LAST) \
+		--signoff-before $(SIGNOFF_LEAKAGE_ECO) --signoff-after $(SIGNOFF_CLAMP_ECO) \
+		--chains-before $(REPORT_DIR)/scan_chains.txt --chains-after $(CLAMP_CHAINS) \
+		--clocks-before build/risk_paths_leakage_eco/clocks_TT.txt --clocks-after $(RISK_DIR)/clocks_TT.txt \
+		--run '$(CLAMP_TABLES_RUN)' > $(CLAMP_TABLES)
+
 # the global-route estimate against extraction at every endpoint, for the route stage's margins
 parasitics-gap: $(FLOW_DIR)/06_route.odb
 	REPORT_DB=$(FLOW_DIR)/06_groute.odb REPORT_NAME=groute REPORT_ESTIMATE=global_route REPORT_ENDPOINTS=1 \
