@@ -71,11 +71,6 @@ step signoff-clamp-eco signoff run signoff/jiangxi_cal_clamp_eco.toml -j "$THREA
 wait "$leakage_eco_pid"
 step signoff-leakage-eco bash -c 'background_result leakage_eco'
 
-# leakage_power_mw of each configuration, which signoff's record leaves out
-[ "$RECORD" = 1 ] && step record-leakage python3 scripts/record_figures.py --figure leakage_power_mw \
-    --csv runs/signoff.csv jiangxi_cal=build/signoff/full jiangxi_cal_hold_eco=build/signoff/hold_eco \
-    jiangxi_cal_leakage_eco=build/signoff/leakage_eco jiangxi_cal_clamp_eco=$ECO_SIGNOFF
-
 # hand-off views from the clamp ECO's database
 step views make views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 step check-views make check-views THREADS="$THREADS" "${ECO_VIEWS[@]}"

@@ -11,6 +11,6 @@ synth = "build/flow/synth.v"
 odb = "build/flow/$database.odb"
 gds = "build/flow/jiangxi_cal.gds"
 
-# recorded with the run, unbounded
+# leakage, computed and reported with the run, unbounded
 [[goal]]
 figure = "leakage_power_mw"

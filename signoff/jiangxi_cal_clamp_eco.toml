@@ -42,6 +42,6 @@ max = 17
 figure = "power_mw"
 max = 64.703
 
-# recorded with the run, unbounded
+# leakage, computed and reported with the run, unbounded
 [[goal]]
 figure = "leakage_power_mw"

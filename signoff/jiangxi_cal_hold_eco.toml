@@ -26,6 +26,6 @@ min = 0.005
 figure = "setup_slack_ns"
 min = 0.005
 
-# recorded with the run, unbounded
+# leakage, computed and reported with the run, unbounded
 [[goal]]
 figure = "leakage_power_mw"
