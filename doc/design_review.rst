@@ -126,8 +126,8 @@ Release 1.3
 The plan of release 1.3, which adds ``STATUS`` bit 15 (``delay_clamped``) and ``ID`` version 2
 as an ECO on the routed database of release 1.2, was reviewed once by reading it against the
 requirements and the design as released in 1.2. No flow or simulation was run for the review.
-The runs that cover these findings have not been made yet, so the last column names the check
-that covers each one.
+Run R17 (``runs/r17_clamp_eco.rst``) made every covering check named in the last column,
+and each passed.
 
 .. list-table::
    :header-rows: 1

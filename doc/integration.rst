@@ -8,8 +8,9 @@ after each subband's last beat. This page gives the team that places it everythi
 hand-off views do not say by themselves. Its ports and registers are specified in
 :doc:`interface`.
 
-The figures come from run R16 (release 1.2): the database of release 1.1 with the leakage ECO of
-``eco/leakage_eco.tcl``, which changed the threshold flavour of cells in place and no wire. They
+The figures come from run R17 (release 1.3): the database of release 1.2 with the functional ECO
+of ``eco/clamp_eco.tcl``, which added ``STATUS`` bit 15 and ``ID`` version 2 with 17 cells and
+moved no cell. The ports, pins and budgets are those of every earlier release. They
 are written by
 ``make integration-figures`` into ``integration_figures.inc``, which this page includes, so the
 tables below are generated and must not be edited by hand.
@@ -18,16 +19,16 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from a routed database, one OpenROAD session a view, corner or
-mode, into ``build/flow/views/``. For release 1.2, ``make signoff`` writes them from the leakage
-ECO's database (``VIEW_DB=build/flow/09_leakage_eco.odb``), and the GDS is the stream of ``make
-leakage-eco-gds``.
+mode, into ``build/flow/views/``. For release 1.3, ``make signoff`` writes them from the clamp
+ECO's database (``VIEW_DB=build/flow/10_clamp_eco.odb``), and the GDS is the stream of ``make
+clamp-eco-gds``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``build/flow/jiangxi_cal_hold_eco.gds``
+   * - ``build/flow/jiangxi_cal_clamp_eco.gds``
      - the layout, streamed by KLayout from the ECO's DEF with the kit's cell layouts. The nine
        SRAMs are empty cells (``fakeram7_2048x39``, ``fakeram_256x64``, ``fakeram7_128x64``)
        because the kit has no layout for them.
@@ -49,7 +50,7 @@ leakage-eco-gds``.
        counted from the register that sign-off took for the mean clock arrival
 
 ``make check-views`` reads every view back with its own reader and holds it to the final DEF
-(``scripts/check_views.py``). On R16's leakage ECO database every view passed.
+(``scripts/check_views.py``). On R17's clamp ECO database every view passed.
 
 Outline and pins
 ----------------
@@ -151,7 +152,7 @@ analysis.
 (:doc:`liberty_comparison`). Its session that stands for sign-off reproduced all of sign-off's
 port rows to within 0.001 ps, and a
 chip made of the block alone, read through the views with the same budgets, drivers, loads and
-derates, gave each port's slack again. On R16's leakage ECO database the two agree within 0.7 ps at every
+derates, gave each port's slack again. On R17's clamp ECO database the two agree within 0.7 ps at every
 port and corner, with or without the clock drivers' delay on both sides. Each corner's view is
 written in a session of its own, so the FF view keeps FF's clock to output (356.1 ps late at
 ``est_*``, against 612.5 ps at SS). The views that release 1.0 shipped (commit 43334a7) counted
@@ -233,7 +234,7 @@ Latency
 The first estimate record of a subband leaves exactly 30 cycles of ``clk_cal`` after the beat that
 carries the subband's last subcarrier, for every setting (:doc:`interface`, Latency). The FFT and
 the array controller hard-code this value. ``make netlist-latency`` (``scripts/netlist_latency.sh``)
-measures it on the routed netlist: it runs the testbench's workload on the routed netlist (``09_leakage_eco.v`` in release 1.2) in
+measures it on the routed netlist: it runs the testbench's workload on the routed netlist (``10_clamp_eco.v`` in release 1.3, with the patched bench and cases) in
 Verilator, with cell models made from the kit's Liberty and the project's SRAM models, and takes
 the smallest and largest latency over all subbands from the bench's own monitor. The run has no cell
 delays, so it shows the cycle count of the netlist and not its timing.

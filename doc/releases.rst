@@ -3,7 +3,9 @@ Releases
 
 Each release of ``jiangxi_cal`` is a commit with the fresh-clone sign-off run that it gave. From
 release 1.0 on the RTL and the testbench are frozen, and every later release is an ECO script on
-a copy of the database before it, with a sign-off configuration of its own. ``make`` still
+a copy of the database before it, with a sign-off configuration of its own. Release 1.3 changes
+the function, so its RTL, model, bench and case change is a patch applied to a copy of the
+sources in the build. ``make`` still
 rebuilds every earlier database, so each release can be compared with the one before it.
 
 .. list-table::
@@ -33,6 +35,49 @@ rebuilds every earlier database, so each release can be compared with the one be
      - ``09_leakage_eco.odb``
      - ``signoff/jiangxi_cal_leakage_eco.toml``
      - threshold-flavour swaps for leakage
+   * - 1.3
+     - 9bf49e3
+     - R17
+     - ``10_clamp_eco.odb``
+     - ``signoff/jiangxi_cal_clamp_eco.toml``
+     - ``STATUS`` bit 15 ``delay_clamped`` and ``ID`` version 2, a functional ECO
+
+Release 1.3
+-----------
+
+Release 1.3 adds sticky ``STATUS`` bit 15 (``delay_clamped``), set as a code record with a clamped
+true-time-delay code leaves, and raises the ``ID`` version to 2 (:doc:`interface`, Register
+map). Everything else is as in 1.2: ports, pins, record formats, the latency of 30 cycles and
+every other register. ``eco/clamp_eco.patch`` holds the change of the RTL, the model, the bench
+and the case generator. ``make clamp-copy`` applies it to a copy of ``rtl/``, ``model/``,
+``tb/`` and ``tests/`` under ``build/clamp`` and regenerates the cases there, and ``make
+clamp-synth`` synthesizes the copy with the frozen recipe. ``make clamp-eco`` then edits a copy
+of ``09_leakage_eco.odb`` by hand and writes ``build/flow/10_clamp_eco.{odb,def,v,spef}`` and
+its scan chain report.
+
+How the ECO works
+   Four scan flops join the clock leaves of the registers that they extend (the delay code in
+   ``cal_fit``, the egress holding register, the fit-invalid event and the sticky status bits),
+   each placed beside that register and stitched after it in its scan chain. Twelve gates and a
+   tie cell drive them and the read data: bit 8 of the read-data register is tied out of the ID
+   select, and bits 9 and 15 each get one gate in front of the register word's read
+   qualification. Every start cell is locked, only the nets whose pins change are routed again,
+   and both modes are timed at SS and FF on a fresh extraction. A setup miss under 5 ps goes back
+   to the faster flavour of 1.1, cell by cell in place. The sign-off configuration proves the
+   edit against the patched copy (equiv, rtl), runs the patched bench on the patched RTL and on
+   the 1.3 netlist, and checks against the 1.2 database that no start cell moved and that the
+   clock tree changed only by the four new sinks.
+
+What changed
+   17 cells in R17: ``u_estimate.code_clamped``, ``u_estimate.u_egress.hold_clamped``,
+   ``delay_clamped_event`` and ``u_control.u_regs.delay_clamped`` (``SDFHx1`` RVT, each within
+   0.9 um of its neighbour and on its leaf, so every leaf's span stayed within 0.05 um), 12 gates
+   and a tie cell. 50 nets were routed again. The router's new wires on two start nets that the
+   edit loaded (``access_wdata[15]`` and the egress's not-sending net) cost four start paths 9 to
+   13 ps, and the ECO took those four cells back to LVT, so setup at SS went from +6.94 to +5.48 ps.
+   Hold at FF stayed at +10.00 ps, power went from 64.6946 to 64.7021 mW and leakage from 1.17786
+   to 1.17788 mW. Run R17 built it from a fresh clone and ended ``SIGNOFF PASS
+   jiangxi_cal_clamp_eco: 29 passed``, and 1.0 to 1.2 passed with it (``runs/r17_clamp_eco.rst``).
 
 Release 1.2
 -----------
@@ -80,8 +125,9 @@ The leakage goal, first set and then restated
    After R16 the goal was restated on the part that a swap changes: the SRAMs' leakage plus half
    of release 1.1's standard-cell leakage, both from ``signoff run`` on R16's 1.1 database
    (1.16010 mW and 0.04638 mW), so 1.1832 mW. R16's 1.2 database leaks 1.1779 mW and meets it.
-   Release 1.2 counts as signed off only from a run that gives ``SIGNOFF PASS`` on it, which is
-   the release run of 1.3 (R17).
+   Release 1.2 counts as signed off only from a run that gives ``SIGNOFF PASS`` on it: R17
+   ended ``SIGNOFF PASS jiangxi_cal_leakage_eco: 29 passed`` on a 1.2 database equal to R16's in
+   every stage.
 
 
 Release 1.1

@@ -3,10 +3,11 @@ Runs
 
 One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
 own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off.
-``signoff.csv`` holds the main figures of run R16, the release run of 1.2, for the three sign-off
+``signoff.csv`` holds the main figures of run R17, the release run of 1.3, for the four sign-off
 configurations (``jiangxi_cal`` on the 1.0 database, ``jiangxi_cal_hold_eco`` on the hold ECO's,
-``jiangxi_cal_leakage_eco`` on the leakage ECO's), written by ``signoff run --record``, and
-``stage_manifest.tsv`` the content hash of each of its stages, written by ``make stage-manifest``. The stage run times
+``jiangxi_cal_leakage_eco`` on the leakage ECO's, ``jiangxi_cal_clamp_eco`` on the clamp ECO's),
+written by ``signoff run --record``, and ``stage_manifest.tsv`` the content hash of each of its
+stages, written by ``make stage-manifest``. The stage run times
 and peak memory of the fresh-clone runs are in their record. Area is standard-cell area with
 the macros, as the flow reports it.
 
@@ -229,3 +230,39 @@ the macros, as the flow reports it.
      - 0
      - 0
      - 49,720 cells
+   * - :doc:`r17_clamp_eco` (clamp ECO on R16's build)
+     - fffd9e5
+     - clamp ECO, 17 cells, 4 mended; signoff all checks but record (no row yet)
+     - +5.48 (sign-off)
+     - 0
+     - +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,737 cells
+   * - :doc:`r17_clamp_eco` (clamp ECO on R16's build, event gate on the OR3)
+     - not committed
+     - second form of the event gate, 6 mended
+     - +5.56
+     - 0
+     - +10.00
+     - 0
+     - not run
+     - 49,737 cells
+   * - :doc:`r17_clamp_eco` (R17, 1.0 to 1.2 rebuilt)
+     - 9bf49e3
+     - fresh clone, ``make signoff``, SIGNOFF PASS on all three, every stage as R16's
+     - +7.07, +7.07, +6.94 (sign-off)
+     - 0
+     - +2.41, +10.02, +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,715, 49,720, 49,720 cells
+   * - :doc:`r17_clamp_eco` (R17, release 1.3)
+     - 9bf49e3
+     - clamp ECO, SIGNOFF PASS (``jiangxi_cal_clamp_eco``)
+     - +5.48 (sign-off)
+     - 0
+     - +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,737 cells
