@@ -8,7 +8,7 @@ after each subband's last beat. This page gives the team that places it everythi
 hand-off views do not say by themselves. Its ports and registers are specified in
 :doc:`interface`.
 
-The figures come from run R17 (release 1.3): the database of release 1.2 with the functional ECO
+The figures come from run R18 (release 1.3, the same as R17's): the database of release 1.2 with the functional ECO
 of ``eco/clamp_eco.tcl``, which added ``STATUS`` bit 15 and ``ID`` version 2 with 17 cells and
 moved no cell. The ports, pins and budgets are those of every earlier release. They
 are written by
@@ -50,7 +50,7 @@ clamp-eco-gds``.
        counted from the register that sign-off took for the mean clock arrival
 
 ``make check-views`` reads every view back with its own reader and holds it to the final DEF
-(``scripts/check_views.py``). On R17's clamp ECO database every view passed.
+(``scripts/check_views.py``). On the clamp ECO database of R17 and of R18 every view passed.
 
 Outline and pins
 ----------------
@@ -152,7 +152,7 @@ analysis.
 (:doc:`liberty_comparison`). Its session that stands for sign-off reproduced all of sign-off's
 port rows to within 0.001 ps, and a
 chip made of the block alone, read through the views with the same budgets, drivers, loads and
-derates, gave each port's slack again. On R17's clamp ECO database the two agree within 0.7 ps at every
+derates, gave each port's slack again. On the clamp ECO database of R17 and of R18 the two agree within 0.7 ps at every
 port and corner, with or without the clock drivers' delay on both sides. Each corner's view is
 written in a session of its own, so the FF view keeps FF's clock to output (356.1 ps late at
 ``est_*``, against 612.5 ps at SS). The views that release 1.0 shipped (commit 43334a7) counted

@@ -36,8 +36,8 @@ rebuilds every earlier database, so each release can be compared with the one be
      - ``signoff/jiangxi_cal_leakage_eco.toml``
      - threshold-flavour swaps for leakage
    * - 1.3
-     - 9bf49e3
-     - R17
+     - 2965104 (first built at 9bf49e3)
+     - R18 (R17)
      - ``10_clamp_eco.odb``
      - ``signoff/jiangxi_cal_clamp_eco.toml``
      - ``STATUS`` bit 15 ``delay_clamped`` and ``ID`` version 2, a functional ECO
@@ -78,6 +78,9 @@ What changed
    Hold at FF stayed at +10.00 ps, power went from 64.6946 to 64.7021 mW and leakage from 1.17786
    to 1.17788 mW. Run R17 built it from a fresh clone and ended ``SIGNOFF PASS
    jiangxi_cal_clamp_eco: 29 passed``, and 1.0 to 1.2 passed with it (``runs/r17_clamp_eco.rst``).
+   R17's stage-manifest step failed, so run R18 built commit 2965104 from a fresh clone again.
+   Every step passed, and every stage and sign-off figure equalled R17's
+   (``runs/r18_release.rst``).
 
 Release 1.2
 -----------

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
 own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off.
-``signoff.csv`` holds the main figures of run R17, the release run of 1.3, for the four sign-off
+``signoff.csv`` holds the main figures of runs R17 and R18 (equal), the release runs of 1.3, for the four sign-off
 configurations (``jiangxi_cal`` on the 1.0 database, ``jiangxi_cal_hold_eco`` on the hold ECO's,
 ``jiangxi_cal_leakage_eco`` on the leakage ECO's, ``jiangxi_cal_clamp_eco`` on the clamp ECO's),
 written by ``signoff run --record``, and ``stage_manifest.tsv`` the content hash of each of its
@@ -266,3 +266,12 @@ the macros, as the flow reports it.
      - 0
      - 0
      - 49,737 cells
+   * - :doc:`r18_release` (R18, 1.0 to 1.3 rebuilt)
+     - 2965104
+     - fresh clone, ``make signoff``, all 36 steps passed, SIGNOFF PASS on all four, every stage as R17's
+     - +7.07, +7.07, +6.94, +5.48 (sign-off)
+     - 0
+     - +2.41, +10.02, +10.00, +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,715, 49,720, 49,720, 49,737 cells

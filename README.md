@@ -11,26 +11,23 @@ flat block, `jiangxi_cal`, on ASAP7 at 1.2288 GHz (`clk_cal`, 813.8 ps) with a r
 ![Routed block of release 1.3, 291.6 x 116.6 um: references along the south and north edges, sum banks and fit words to the east; green flops, blue cells and fill, red pins, M7 supply straps](doc/images/jiangxi_cal_routed.png)
 
 The picture is the clamp ECO's database (`build/flow/10_clamp_eco.odb`) of run R17 (release 1.3,
-commit 9bf49e3), drawn by `flow/layout_boxes.tcl` and `flow/layout_image.py` (`make image`). The
+commit 9bf49e3); R18 drew it again byte for byte at commit 2965104. It is drawn by `flow/layout_boxes.tcl` and `flow/layout_image.py` (`make image`). The
 cells that release 1.3 added are drawn in magenta in `doc/images/clamp_eco_zoom.png` (`make
 clamp-zoom`), which shows them with 5 um around.
 
 ## Status
 
-**Release 1.3, signed off.** Commit 9bf49e3 was built from a fresh clone, with
-`build/` linked to an empty cache folder, by one `make signoff THREADS=8 RECORD=1 RUN_NAME=R17`
-(run R17, 142 minutes on 8 threads, up to 12.3 GB): the flow of release 1.0, the hold ECO of 1.1,
-the leakage ECO of 1.2 and the clamp ECO of 1.3, each on a copy of the database before it,
-`signoff run` on all four, the views and the project's own checks on the clamp ECO's database.
-`signoff run` ended `SIGNOFF PASS` on every configuration: `jiangxi_cal` 28 passed,
+**Release 1.3, signed off.** Commit 2965104 was built from a fresh clone, with `build/` linked to
+an empty cache folder, by one `make signoff THREADS=8 RECORD=1 RUN_NAME=R18` (run R18, 124
+minutes on 8 threads, up to 12.3 GB): the flow of release 1.0, the hold ECO of 1.1, the leakage
+ECO of 1.2 and the clamp ECO of 1.3, each on a copy of the database before it, `signoff run` on
+all four, the views and the project's own checks on the clamp ECO's database. All 36 steps
+passed. `signoff run` ended `SIGNOFF PASS` on every configuration: `jiangxi_cal` 28 passed,
 `jiangxi_cal_hold_eco`, `jiangxi_cal_leakage_eco` and `jiangxi_cal_clamp_eco` 29 passed each.
-Of the 37 steps, 36 passed. The stage-manifest step failed because its script did not know the
-new stage. Commit 61b4cf8 fixed that and removed rows from `runs/signoff.csv` that signoff's
-release run rejects (see Open). It changes no input of the flow, the ECOs or the sign-off
-configurations. On R17's
-build at 61b4cf8 the manifest was written and `signoff run --release` ended `SIGNOFF PASS jiangxi_cal: 29 passed` and 30 passed on each of the three ECO configurations, every record check agreeing with `runs/signoff.csv`. `signoff lock` passes with `tb/`
-unchanged. CI (`.ci/run` with an empty HOME) passed at 449f0af, 11 of 11 steps. Releases 1.0 to
-1.2 rebuilt with R16's figures to the last digit.
+`signoff run --release` on R18's build ended `SIGNOFF PASS jiangxi_cal: 29 passed` and 30 passed
+on each ECO configuration, every record check agreeing with `runs/signoff.csv`. `signoff lock` passes with `tb/` unchanged. R18 repeated R17 (commit 9bf49e3, whose
+stage-manifest step failed) bit for bit: every stage hash, every sign-off figure and the layout
+pictures are equal, so the figures below are those of R17 and R18 alike.
 
 Release 1.3 adds sticky `STATUS` bit 15 (`delay_clamped`), set when a code record leaves with a
 clamped true-time-delay code, and `ID` version 2. The change is one patch (`eco/clamp_eco.patch`)
@@ -42,7 +39,7 @@ loaded, four start paths fell under 5 ps, and the ECO took those four cells back
 flavour in place. Release 1.2's leakage goal was restated after R16 on the part that a flavour
 swap changes (`doc/releases.rst`), and 1.2 now passes sign-off.
 
-| Target (from the specification) | Goal | Measured in R17 (release 1.3) | Source | State |
+| Target (from the specification) | Goal | Measured in R18 (release 1.3) | Source | State |
 |---|---|---|---|---|
 | subcarriers per cycle | 2.0 | 2.0 | bench `test=workload` | met |
 | load at four chains of 491.52 Msps | 80% | 80.5% | bench `test=workload` | met |
@@ -73,8 +70,9 @@ swap changes (`doc/releases.rst`), and 1.2 now passes sign-off.
 Every timing, power and drop figure rests on the fakeram macros' typical-only views (with a 10%
 derate on timing) and on `power.macro_mw` for their power, so figures that touch the macros are
 estimates. The design is flat, so flat timing across a hierarchy does not apply. The figures of
-R17 are in `runs/signoff.csv` under the four configurations' names, and `runs/r17_clamp_eco.rst`
-is the run record. `doc/releases.rst` describes each release and what it changed.
+R17 and R18 are in `runs/signoff.csv` under the four configurations' names.
+`runs/r17_clamp_eco.rst` is the run record of the release and `runs/r18_release.rst` that of its
+fresh-clone rebuild. `doc/releases.rst` describes each release and what it changed.
 
 ## Open
 
@@ -87,9 +85,6 @@ is the run record. `doc/releases.rst` describes each release and what it changed
   figures, its release run fails any other recorded row (R17's first release run of 1.0 failed so),
   and a formula goal may not reuse that name. Each run's leakage stands in its `report.json`, in
   `doc/releases.rst` and in the run records.
-- The fresh-clone run of the release is R17 at 9bf49e3. Its one failed step (the stage manifest)
-  was fixed in 61b4cf8 and run again on R17's build, as were the release runs; no fresh clone of
-  61b4cf8 has been built.
 - The rebuild does not always repeat. One of six tree-stage runs (R15's) stored four nets of its
   hold buffers in another order and the detailed router then gave other routes. R16 and R17
   repeated R14's figures. A route stage that reads its start through a DEF round trip would fix
@@ -170,9 +165,9 @@ file, four-state bench and chain report (scan shift through all eight chains, fo
 simulation, block figures, latency on the routed netlist), the integration figures, the layout
 pictures and the stage times. Each step runs even when an earlier one failed, and the last line
 counts them. With `RECORD=1` it renews `runs/signoff.csv` and `runs/stage_manifest.tsv`. It took
-142 minutes on 8 threads and up to 12.3 GB in run R17:
+124 minutes on 8 threads and up to 12.3 GB in run R18:
 
-    make signoff THREADS=8 RECORD=1 RUN_NAME=R17
+    make signoff THREADS=8 RECORD=1 RUN_NAME=R18
 
 `make clamp-tables` writes the clamp ECO's run-record tables from the build. `make
 stage-manifest-check` compares a build with `runs/stage_manifest.tsv` and names the first stage
