@@ -405,6 +405,11 @@ image: $(CHECK_DB)
 	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/layout.boxes $(REPORT_DIR)/$(basename $(notdir $<)).png
 
 # the cells that the functional ECO added, drawn in magenta with 5 um around them
+# equivalence proofs of sign-off's mutation survivors 105 and 106 (seed 2) on the patched copy
+.PHONY: mutant-proofs
+mutant-proofs: $(CLAMP_DIR)/patched
+	python3 formal/run_proofs.py $(CLAMP_DIR)/rtl build/formal 4
+
 .PHONY: clamp-zoom
 clamp-zoom: $(CLAMP_ECO).odb
 	awk -F'\t' '$$1 == "added" { print $$2 }' $(REPORT_DIR)/clamp_eco/cells.txt > $(REPORT_DIR)/clamp_zoom.names
