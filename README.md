@@ -27,7 +27,9 @@ passed. `signoff run` ended `SIGNOFF PASS` on every configuration: `jiangxi_cal`
 `signoff run --release` on R18's build ended `SIGNOFF PASS jiangxi_cal: 29 passed` and 30 passed
 on each ECO configuration, every record check agreeing with `runs/signoff.csv`. `signoff lock` passes with `tb/` unchanged. R18 repeated R17 (commit 9bf49e3, whose
 stage-manifest step failed) bit for bit: every stage hash, every sign-off figure and the layout
-pictures are equal, so the figures below are those of R17 and R18 alike.
+pictures are equal, so the figures below are those of R17 and R18 alike. The commits after
+2965104 change docs and add the mutant proofs; `make stage-manifest-check` at ced450e on R18's
+build found all 12 stages equal.
 
 Release 1.3 adds sticky `STATUS` bit 15 (`delay_clamped`), set when a code record leaves with a
 clamped true-time-delay code, and `ID` version 2. The change is one patch (`eco/clamp_eco.patch`)
