@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Runs the equivalence proofs of mutation survivors 105 and 106 on an RTL folder
+# Runs the equivalence proofs of mutation survivors 18, 105 and 106 on an RTL folder
 import argparse
 import os
 import re
@@ -30,6 +30,12 @@ TASKS = [
     ("m105_fit", "prove", "PASS", 1800, None),
     ("m105_fit", "cover", "PASS", 1800, None),
     ("m105_fit", "early", "FAIL", 900, {"outputs_equal", "record_equal"}),
+    ("m18_refmem", "prove", "PASS", 600, None),
+    ("m18_refmem", "cover", "PASS", 600, None),
+    ("m18_refmem", "late", "FAIL", 600, {"outputs_equal", "read_equal"}),
+    ("m18_replies", "prove", "PASS", 600, None),
+    ("m18_replies", "cover", "PASS", 600, None),
+    ("m18_replies", "early", "FAIL", 600, {"sum_reply", "fit_reply"}),
 ]
 
 # survivor 106, which the proofs of steps 1 to 4 are about
@@ -52,6 +58,18 @@ FIT_MUTANTS = {
 }
 FIT_MODULE = "module cal_fit #(\n"
 
+# survivor 18 and the negative mutant, both from the window_lane load on line 73
+REFMEM_LINE = 73
+REFMEM_TEXT = ("        if (win_ref_req) begin\n"
+               "            window_lane <= win_ref_index[0];\n")
+REFMEM_MUTANTS = {
+    "cal_refmem_mutant": ("        if (!win_ref_req) begin\n"
+                          "            window_lane <= win_ref_index[0];\n"),
+    "cal_refmem_late": ("        if (win_ref_done) begin\n"
+                        "            window_lane <= win_ref_index[0];\n"),
+}
+REFMEM_MODULE = "module cal_refmem (\n"
+
 
 def find_once(text, pattern, name, line=None):
     """Return the offset of pattern, which must occur exactly once (and start on line)."""
@@ -70,13 +88,26 @@ def build_mutants(rtl, mutants):
     find_once(unwrap, UNWRAP_TEXT, "cal_unwrap.v", UNWRAP_LINE)
 
     fit = (rtl / "cal_fit.v").read_text()
-    offset = find_once(fit, FIT_TEXT, "cal_fit.v", FIT_LINE)
+    fit_offset = find_once(fit, FIT_TEXT, "cal_fit.v", FIT_LINE)
     find_once(fit, FIT_MODULE, "cal_fit.v module line")
+
+    # the condition is on the line before the load
+    refmem = (rtl / "cal_refmem.v").read_text()
+    refmem_offset = find_once(refmem, REFMEM_TEXT, "cal_refmem.v")
+    load_line = refmem.count("\n", 0, refmem_offset) + 2
+    if load_line != REFMEM_LINE:
+        raise ValueError(f"cal_refmem.v: window_lane load is on line {load_line}, "
+                         f"not {REFMEM_LINE}")
+    find_once(refmem, REFMEM_MODULE, "cal_refmem.v module line")
 
     mutants.mkdir(parents=True)
     for module, replacement in FIT_MUTANTS.items():
-        text = fit[:offset] + replacement + fit[offset + len(FIT_TEXT):]
+        text = fit[:fit_offset] + replacement + fit[fit_offset + len(FIT_TEXT):]
         text = text.replace(FIT_MODULE, f"module {module} #(\n")
+        (mutants / f"{module}.v").write_text(text)
+    for module, replacement in REFMEM_MUTANTS.items():
+        text = refmem[:refmem_offset] + replacement + refmem[refmem_offset + len(REFMEM_TEXT):]
+        text = text.replace(REFMEM_MODULE, f"module {module} (\n")
         (mutants / f"{module}.v").write_text(text)
 
 
@@ -142,7 +173,7 @@ def judge(log, task, expected, failing, stopped):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Equivalence proofs of mutation survivors 105 and 106")
+    parser = argparse.ArgumentParser(description="Equivalence proofs of mutation survivors 18, 105 and 106")
     parser.add_argument("rtl", help="RTL folder, for example build/clamp/rtl")
     parser.add_argument("work", help="work folder, for example build/formal")
     parser.add_argument("jobs", nargs="?", type=int, default=4, help="tasks at a time (default 4)")

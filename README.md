@@ -92,14 +92,18 @@ fresh-clone rebuild. `doc/releases.rst` describes each release and what it chang
   repeated R14's figures. A route stage that reads its start through a DEF round trip would fix
   the order, but it changes the flow of 1.0, which is kept.
 - Two mutants survive sign-off's draw, as in 1.2 (`tb/README.rst` gives why no test at the ports
-  tells them from the design), argued by reading, not proved. A second draw (`--seed 2`) left
-  two more control survivors: `x_count == 17` stuck at 1 as the load condition of `x_center` in
-  `cal_fit` (105), and `u5_pending` stuck at 0 in the unwrap's write request (106). Both are
-  proved equivalent at the ports from the first `clk_cal` reset on by `make mutant-proofs`
-  (`formal/README.rst`, 15 of 15 tasks as expected, after R18), so no test can catch them.
-  The proofs hold for `CONTEXTS` = 32 with the `clk_cfg` half of the bridge free, say nothing of
-  the cycles before the first reset, and chain four module proofs of 106 by hand. They also show
-  that the unwrap's retry of a blocked write can never happen, so its logic is never exercised.
+  tells them from the design). A second draw (`--seed 2`) left two more control survivors:
+  `x_count == 17` stuck at 1 as the load condition of `x_center` in `cal_fit` (105), and
+  `u5_pending` stuck at 0 in the unwrap's write request (106). Survivors 18 (`window_lane` in
+  `cal_refmem`), 105 and 106 are proved equivalent at the ports from the first `clk_cal` reset on
+  by `make mutant-proofs` (`formal/README.rst`, 21 of 21 tasks as expected, after R18), so no
+  test can catch them. Survivor 108 (`cal_cfg_target`, an access completing in the first cycle
+  of a `clk_cal` reset) is not equivalent: it shifts the reset sweeps by one offset, which the
+  interface allows either way, and stays argued by reading only. The proofs hold for `CONTEXTS`
+  = 32 with the `clk_cfg` half of the bridge free, say nothing of the cycles before the first
+  reset, and chain module proofs by hand (four for 106, and a proof of the window replies for
+  18). They also show that the unwrap's retry of a blocked write can never happen, so its logic
+  is never exercised.
 - `clamp_status` accepts either outcome for an `ABORT` whose write executes in the cycle just
   before the clamped record, which the interface allows. At a `clk_cal` period that divides 5 ns
   it cannot place its request and ends at its watchdog.
@@ -135,7 +139,7 @@ repository.
 | `scripts/` | the project's own checks and run-record reports, and the CI and sign-off steps |
 | `signoff/` | the sign-off configurations of releases 1.0 to 1.3, their shared settings, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan and budgets, design review, releases, integration notes and the Liberty comparison |
-| `formal/` | the equivalence proofs of two mutation survivors of 1.3 and their runner |
+| `formal/` | the equivalence proofs of three mutation survivors of 1.3 and their runner |
 | `runs/` | the run table, a record of each run that decided something, the sign-off figures and the stage manifest |
 
 ## Use
@@ -176,8 +180,8 @@ counts them. With `RECORD=1` it renews `runs/signoff.csv` and `runs/stage_manife
 
     make signoff THREADS=8 RECORD=1 RUN_NAME=R18
 
-`make mutant-proofs` runs the equivalence proofs of sign-off's two seed-2 survivors on the patched
-copy with SymbiYosys and yices, 4 tasks at a time, in about 5 minutes. `make clamp-tables` writes
+`make mutant-proofs` runs the equivalence proofs of three of sign-off's mutation survivors on the
+patched copy with SymbiYosys and yices, 4 tasks at a time, in about 5 minutes. `make clamp-tables` writes
 the clamp ECO's run-record tables from the build. `make
 stage-manifest-check` compares a build with `runs/stage_manifest.tsv` and names the first stage
 that differs. `build/` is best made a link to a cache folder outside the checkout, and a sign-off
