@@ -410,6 +410,17 @@ image: $(CHECK_DB)
 mutant-proofs: $(CLAMP_DIR)/patched
 	python3 formal/run_proofs.py $(CLAMP_DIR)/rtl build/formal 4
 
+# FIT window read against a stream fault's clear, a known miss of every release so far
+WINDOW_RTL ?= rtl
+.PHONY: window-hang
+window-hang:
+	rm -rf build/window_hang
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fit_window_hang_tb \
+		-Mdir build/window_hang -o fit_window_hang_tb $(sort $(wildcard $(WINDOW_RTL)/*.v)) $(WINDOW_RTL)/sram/*.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v sim/fit_window_hang_tb.sv > build/window_hang.log 2>&1
+	build/window_hang/fit_window_hang_tb | tee build/window_hang.txt
+	grep -qx "WINDOW TEST PASS" build/window_hang.txt
+
 .PHONY: clamp-zoom
 clamp-zoom: $(CLAMP_ECO).odb
 	awk -F'\t' '$$1 == "added" { print $$2 }' $(REPORT_DIR)/clamp_eco/cells.txt > $(REPORT_DIR)/clamp_zoom.names

@@ -36,6 +36,9 @@ TASKS = [
     ("m18_replies", "prove", "PASS", 600, None),
     ("m18_replies", "cover", "PASS", 600, None),
     ("m18_replies", "early", "FAIL", 600, {"sum_reply", "fit_reply"}),
+    ("window_replies", "prove", "PASS", 600, None),
+    ("window_replies", "cover", "PASS", 600, None),
+    ("window_replies", "early", "FAIL", 600, {"sum_reply", "ref_reply"}),
 ]
 
 # survivor 106, which the proofs of steps 1 to 4 are about

@@ -78,6 +78,17 @@ fresh-clone rebuild. `doc/releases.rst` describes each release and what it chang
 
 ## Open
 
+- A `FIT` window read can hang the register port until `rst_cal_n`, in every release so far. If
+  an out-of-order beat ends streaming in the cycle before the read executes, the read sees the
+  engine idle and opens the window, and the stream fault's clear then drops the unwrap's reply in
+  the request cycle, so no `cfg_ack` comes and no other access can start. The `SUM` and `REF`
+  windows reply in every case (`window_replies` in `formal/`). `make window-hang` sweeps the beat's offset
+  against the read at the ports and fails: 1 of 24 offsets hangs (offset 10, `clk_cal` 1 ns,
+  `clk_cfg` 5 ns). With the `FIT` reply line reset by `rst_cal_n` alone, a scratch copy of the RTL
+  passed it, but that change is not in any release. Software can avoid the case by reading
+  windows only while no beats arrive. A scratch proof, not committed, found the grant itself in the
+  request cycle under one assumption that was argued, not proved (no chain completes while a fit
+  runs).
 - The setup margin of release 1.3 is thin: +5.48 ps at `est_data[37]` against the 5 ps goal,
   and 588 setup endpoints at SS lie within 20 ps (573 in 1.2). Rerouting the egress's buffered
   not-sending net with the event gate on it cost the `est_data` port flops 12 to 13 ps, and the
@@ -96,7 +107,7 @@ fresh-clone rebuild. `doc/releases.rst` describes each release and what it chang
   `x_count == 17` stuck at 1 as the load condition of `x_center` in `cal_fit` (105), and
   `u5_pending` stuck at 0 in the unwrap's write request (106). Survivors 18 (`window_lane` in
   `cal_refmem`), 105 and 106 are proved equivalent at the ports from the first `clk_cal` reset on
-  by `make mutant-proofs` (`formal/README.rst`, 21 of 21 tasks as expected, after R18), so no
+  by `make mutant-proofs` (`formal/README.rst`, 24 of 24 tasks as expected with the window proof, after R18), so no
   test can catch them. Survivor 108 (`cal_cfg_target`, an access completing in the first cycle
   of a `clk_cal` reset) is not equivalent: it shifts the reset sweeps by one offset, which the
   interface allows either way, and stays argued by reading only. The proofs hold for `CONTEXTS`
@@ -140,6 +151,7 @@ repository.
 | `signoff/` | the sign-off configurations of releases 1.0 to 1.3, their shared settings, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan and budgets, design review, releases, integration notes and the Liberty comparison |
 | `formal/` | the equivalence proofs of three mutation survivors of 1.3 and their runner |
+| `sim/` | directed tests kept outside the sign-off bench, such as the `FIT` window test that fails |
 | `runs/` | the run table, a record of each run that decided something, the sign-off figures and the stage manifest |
 
 ## Use
@@ -180,7 +192,8 @@ counts them. With `RECORD=1` it renews `runs/signoff.csv` and `runs/stage_manife
 
     make signoff THREADS=8 RECORD=1 RUN_NAME=R18
 
-`make mutant-proofs` runs the equivalence proofs of three of sign-off's mutation survivors on the
+`make window-hang` builds and runs the `FIT` window test on `rtl/` (`WINDOW_RTL` names another
+copy) and fails on every release so far, as listed under Open. `make mutant-proofs` runs the equivalence proofs of three of sign-off's mutation survivors on the
 patched copy with SymbiYosys and yices, 4 tasks at a time, in about 5 minutes. `make clamp-tables` writes
 the clamp ECO's run-record tables from the build. `make
 stage-manifest-check` compares a build with `runs/stage_manifest.tsv` and names the first stage
