@@ -28,8 +28,9 @@ passed. `signoff run` ended `SIGNOFF PASS` on every configuration: `jiangxi_cal`
 on each ECO configuration, every record check agreeing with `runs/signoff.csv`. `signoff lock` passes with `tb/` unchanged. R18 repeated R17 (commit 9bf49e3, whose
 stage-manifest step failed) bit for bit: every stage hash, every sign-off figure and the layout
 pictures are equal, so the figures below are those of R17 and R18 alike. The commits after
-2965104 change docs and add the mutant proofs; `make stage-manifest-check` at ced450e on R18's
-build found all 12 stages equal.
+2965104 change docs and add proofs and a directed test; `make stage-manifest-check` at 91dd4a0
+on R18's build found all 12 stages equal. Since R18 one functional defect has been found in every
+release: a `FIT` window read can hang the register port (see Open).
 
 Release 1.3 adds sticky `STATUS` bit 15 (`delay_clamped`), set when a code record leaves with a
 clamped true-time-delay code, and `ID` version 2. The change is one patch (`eco/clamp_eco.patch`)
