@@ -6,7 +6,7 @@ know the clamp ECO's stage. Commit 61b4cf8 fixed the script and took the ``leaka
 out of ``runs/signoff.csv``, and those steps were then run again on R17's build. R18 builds the
 documented state from scratch, so that the release rests on one run in which every step passed.
 
-Commit 2965104 was cloned afresh into ``/work/r18``, ``build/`` linked to an empty cache folder,
+Commit 2965104 was cloned afresh, ``build/`` linked to an empty cache folder,
 and built by one ``make signoff THREADS=8 RECORD=1 RUN_NAME=R18``. It took 124 minutes (R17 took
 142) and up to 12.3 GB, and ended::
 
