@@ -228,6 +228,47 @@ $(CLAMP_ECO).odb: $(CLAMP_ECO).key | $(LEAKAGE_ECO).odb
 $(FLOW_DIR)/jiangxi_cal_clamp_eco.gds: $(CLAMP_ECO).odb $(FLOW_DIR)/klayout.lyt
 	$(call stream,$(CLAMP_ECO).def,11_clamp_eco_gds)
 
+# Release 1.4: the stream fault in the idle condition and ID version 3, a
+# functional ECO on the 1.3 database (10_clamp_eco.odb). Its patch applies after
+# the clamp patch to a copy under build/window, where the cases are regenerated
+# with the patched model.
+WINDOW_DIR ?= build/window
+WINDOW_PATCH = eco/window_eco.patch
+WINDOW_ECO = $(FLOW_DIR)/11_window_eco
+.PHONY: window-copy window-synth window-eco window-eco-gds
+window-copy: $(WINDOW_DIR)/patched
+window-synth: $(WINDOW_DIR)/synth.v
+window-eco: $(WINDOW_ECO).odb
+window-eco-gds: $(FLOW_DIR)/jiangxi_cal_window_eco.gds
+
+$(WINDOW_DIR)/patched: $(CLAMP_PATCH) $(WINDOW_PATCH) $(shell find rtl model tb tests -type f -not -name '*.pyc')
+	rm -rf $(WINDOW_DIR)/rtl $(WINDOW_DIR)/model $(WINDOW_DIR)/tb $(WINDOW_DIR)/tests $@
+	mkdir -p $(WINDOW_DIR)
+	cp -r rtl model tb tests $(WINDOW_DIR)/
+	rm -rf $(WINDOW_DIR)/model/__pycache__
+	patch -p1 -d $(WINDOW_DIR) --no-backup-if-mismatch < $(CLAMP_PATCH)
+	patch -p1 -d $(WINDOW_DIR) --no-backup-if-mismatch < $(WINDOW_PATCH)
+	python3 $(WINDOW_DIR)/tests/gen_cases.py --out $(WINDOW_DIR)/tests/cases > $(WINDOW_DIR)/cases.log
+	python3 -m unittest $(WINDOW_DIR)/model/test_cal_model.py 2>&1 | tail -3
+	touch $@
+
+$(WINDOW_DIR)/synth.v: $(WINDOW_DIR)/patched flow/libraries.tcl flow/synth.tcl
+	@mkdir -p $(WINDOW_DIR)/reports
+	FLOW_DIR=$(WINDOW_DIR) REPORT_DIR=$(WINDOW_DIR)/reports SYNTH_NETLIST=$@ \
+		SYNTH_RTL="$(sort $(wildcard $(WINDOW_DIR)/rtl/*.v))" yosys -c flow/synth.tcl -q -l $(WINDOW_DIR)/synth.log
+
+$(WINDOW_ECO).key: $(CLAMP_ECO).key FORCE
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/final_report.tcl eco/eco_common.tcl eco/window_eco.tcl,$(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET),$<)
+
+$(WINDOW_ECO).odb: $(WINDOW_ECO).key | $(CLAMP_ECO).odb
+	ECO_START=$(CLAMP_ECO).odb ECO_FAST=$(HOLD_ECO).odb ECO_OUT=$(notdir $(WINDOW_ECO)) \
+		ECO_CHAINS_IN=$(CLAMP_CHAINS) ECO_CHAINS_OUT=$(FLOW_DIR)/11_window_eco_chains.txt \
+		$(MEASURE) $(LOG_DIR)/11_window_eco.time \
+		$(OPENROAD) eco/window_eco.tcl 2>&1 | tee $(LOG_DIR)/11_window_eco.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/jiangxi_cal_window_eco.gds: $(WINDOW_ECO).odb $(FLOW_DIR)/klayout.lyt
+	$(call stream,$(WINDOW_ECO).def,12_window_eco_gds)
+
 # the flow's final figures against a sign-off run's, as a table
 SIGNOFF_RUN ?= build/signoff/full
 .PHONY: flow-vs-signoff flow-vs-signoff-hold-eco parasitics-gap
@@ -278,6 +319,20 @@ hold-groups-clamp-eco: $(CLAMP_ECO).odb
 	python3 scripts/hold_groups.py --before $(LEAKAGE_LAST) --after $(CLAMP_LAST) --setup-threshold 20 \
 		--added $(REPORT_DIR)/clamp_eco/added.txt > $(REPORT_DIR)/hold_groups_clamp_eco.rst
 
+# the same for the window ECO, with the clamp ECO's last measurement as before
+SIGNOFF_WINDOW_ECO ?= build/signoff/window_eco
+WINDOW_LAST = $(REPORT_DIR)/$$(cat $(REPORT_DIR)/window_eco/last_measure)
+.PHONY: flow-vs-signoff-window-eco endpoints-vs-signoff-window-eco hold-groups-window-eco
+flow-vs-signoff-window-eco: $(WINDOW_ECO).odb
+	python3 scripts/flow_vs_signoff.py $(WINDOW_LAST) $(SIGNOFF_WINDOW_ECO) $(REPORT_DIR)/flow_vs_signoff_window_eco.rst
+endpoints-vs-signoff-window-eco: $(WINDOW_ECO).odb
+	python3 scripts/endpoint_compare.py --flow $(WINDOW_LAST) --signoff $(SIGNOFF_WINDOW_ECO) \
+		> $(REPORT_DIR)/endpoints_vs_signoff_window_eco.rst
+hold-groups-window-eco: $(WINDOW_ECO).odb
+	awk -F'\t' '$$1 == "added" { print $$2 }' $(REPORT_DIR)/window_eco/cells.txt > $(REPORT_DIR)/window_eco/added.txt
+	python3 scripts/hold_groups.py --before $(CLAMP_LAST) --after $(WINDOW_LAST) --setup-threshold 20 \
+		--added $(REPORT_DIR)/window_eco/added.txt > $(REPORT_DIR)/hold_groups_window_eco.rst
+
 # the run record's tables of the clamp ECO, from its reports and both sign-off runs
 CLAMP_TABLES_RUN ?= at commit $(shell git describe --always --dirty)
 CLAMP_TABLES ?= $(REPORT_DIR)/clamp_tables.rst
@@ -300,7 +355,7 @@ parasitics-gap: $(FLOW_DIR)/06_route.odb
 # Content hash of every stage, from the DEF and netlist that OpenROAD writes of
 # its database, and the check of a build against it. Neither target builds a
 # missing stage, so a missing database fails the script instead.
-MANIFEST_STAGES ?= synth 02_floorplan 03_pdn 04_place 05_cts 06_groute 06_route 06_eco 07_final 08_hold_eco 09_leakage_eco 10_clamp_eco
+MANIFEST_STAGES ?= synth 02_floorplan 03_pdn 04_place 05_cts 06_groute 06_route 06_eco 07_final 08_hold_eco 09_leakage_eco 10_clamp_eco 11_window_eco
 MANIFEST ?= runs/stage_manifest.tsv
 MANIFEST_WORK ?= $(REPORT_DIR)/manifest
 .PHONY: stage-manifest stage-manifest-check
@@ -404,13 +459,14 @@ image: $(CHECK_DB)
 	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/layout.boxes openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/layout.boxes $(REPORT_DIR)/$(basename $(notdir $<)).png
 
-# the cells that the functional ECO added, drawn in magenta with 5 um around them
-# equivalence proofs of sign-off's mutation survivors 105 and 106 (seed 2) on the patched copy
+# proofs of the window replies and of sign-off's mutation survivors on the 1.4
+# copy, and the FIT reply's control step on the 1.3 copy, where it must fail
 .PHONY: mutant-proofs
-mutant-proofs: $(CLAMP_DIR)/patched
-	python3 formal/run_proofs.py $(CLAMP_DIR)/rtl build/formal 4
+mutant-proofs: $(CLAMP_DIR)/patched $(WINDOW_DIR)/patched
+	python3 formal/run_proofs.py --rtl $(WINDOW_DIR)/rtl --old-rtl $(CLAMP_DIR)/rtl build/formal 4
 
-# FIT window read against a stream fault's clear, a known miss of every release so far
+# FIT window read against a stream fault's clear: a known miss of releases 1.0 to
+# 1.3 (rtl/), and a pass on the 1.4 copy (WINDOW_RTL=build/window/rtl)
 WINDOW_RTL ?= rtl
 .PHONY: window-hang
 window-hang:
@@ -421,12 +477,21 @@ window-hang:
 	build/window_hang/fit_window_hang_tb | tee build/window_hang.txt
 	grep -qx "WINDOW TEST PASS" build/window_hang.txt
 
+# the cells that the functional ECO added, drawn in magenta with 5 um around them
 .PHONY: clamp-zoom
 clamp-zoom: $(CLAMP_ECO).odb
 	awk -F'\t' '$$1 == "added" { print $$2 }' $(REPORT_DIR)/clamp_eco/cells.txt > $(REPORT_DIR)/clamp_zoom.names
 	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/clamp_zoom.boxes IMAGE_HIGHLIGHT=$(REPORT_DIR)/clamp_zoom.names \
 		openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/clamp_zoom.boxes $(REPORT_DIR)/clamp_zoom.png zoom
+
+# the same for the window ECO's cells, and the start cell whose input it rewired
+.PHONY: window-zoom
+window-zoom: $(WINDOW_ECO).odb
+	awk -F'\t' '$$1 == "added" || $$1 == "rewired" { print $$2 }' $(REPORT_DIR)/window_eco/cells.txt > $(REPORT_DIR)/window_zoom.names
+	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/window_zoom.boxes IMAGE_HIGHLIGHT=$(REPORT_DIR)/window_zoom.names \
+		openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/window_zoom.boxes $(REPORT_DIR)/window_zoom.png zoom
 
 # the project's own checks of the routed block
 BLOCK_DB ?= $(FLOW_DIR)/07_final.odb

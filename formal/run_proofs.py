@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Runs the equivalence proofs of mutation survivors 18, 105 and 106 on an RTL folder
+# Runs the equivalence proofs of mutation survivors 18, 105 and 106 and the window reply proofs
 import argparse
 import os
 import re
@@ -11,34 +11,47 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 FORMAL_DIR = Path(__file__).resolve().parent
+PROVE_TASKS = ("prove", "guarded")
 TOOLS = ("sby", "yosys", "yosys-smtbmc", "yosys-abc", "yices-smt2")
 
-# sby file, task, expected result, time limit (s), assertions that the negative task must fail
+# sby file, task, RTL (release 1.4 or the 1.3 copy), expected result, time limit (s),
+# assertions that a task expected to fail must fail
 TASKS = [
-    ("s1_control", "prove", "PASS", 600, None),
-    ("s1_control", "cover", "PASS", 600, None),
-    ("s1_control", "strict", "FAIL", 600, {"width_legal"}),
-    ("s2_sequencer", "prove", "PASS", 600, None),
-    ("s2_sequencer", "cover", "PASS", 1800, None),
-    ("s2_sequencer", "narrow", "FAIL", 900, {"start_spacing"}),
-    ("s3_sumbank", "prove", "PASS", 600, None),
-    ("s3_sumbank", "cover", "PASS", 600, None),
-    ("s3_sumbank", "short", "FAIL", 600, {"record_spacing"}),
-    ("s4_estimate", "prove", "PASS", 600, None),
-    ("s4_estimate", "cover", "PASS", 600, None),
-    ("s4_estimate", "nospacing", "FAIL", 600, {"retry_never"}),
-    ("m105_fit", "prove", "PASS", 1800, None),
-    ("m105_fit", "cover", "PASS", 1800, None),
-    ("m105_fit", "early", "FAIL", 900, {"outputs_equal", "record_equal"}),
-    ("m18_refmem", "prove", "PASS", 600, None),
-    ("m18_refmem", "cover", "PASS", 600, None),
-    ("m18_refmem", "late", "FAIL", 600, {"outputs_equal", "read_equal"}),
-    ("m18_replies", "prove", "PASS", 600, None),
-    ("m18_replies", "cover", "PASS", 600, None),
-    ("m18_replies", "early", "FAIL", 600, {"sum_reply", "fit_reply"}),
-    ("window_replies", "prove", "PASS", 600, None),
-    ("window_replies", "cover", "PASS", 600, None),
-    ("window_replies", "early", "FAIL", 600, {"sum_reply", "ref_reply"}),
+    ("s1_control", "prove", "new", "PASS", 600, None),
+    ("s1_control", "cover", "new", "PASS", 600, None),
+    ("s1_control", "strict", "new", "FAIL", 600, {"width_legal"}),
+    ("s2_sequencer", "prove", "new", "PASS", 600, None),
+    ("s2_sequencer", "cover", "new", "PASS", 1800, None),
+    ("s2_sequencer", "narrow", "new", "FAIL", 900, {"start_spacing"}),
+    ("s3_sumbank", "prove", "new", "PASS", 600, None),
+    ("s3_sumbank", "cover", "new", "PASS", 600, None),
+    ("s3_sumbank", "short", "new", "FAIL", 600, {"record_spacing"}),
+    ("s4_estimate", "prove", "new", "PASS", 600, None),
+    ("s4_estimate", "cover", "new", "PASS", 600, None),
+    ("s4_estimate", "nospacing", "new", "FAIL", 600, {"retry_never"}),
+    ("m105_fit", "prove", "new", "PASS", 1800, None),
+    ("m105_fit", "cover", "new", "PASS", 1800, None),
+    ("m105_fit", "early", "new", "FAIL", 900, {"outputs_equal", "record_equal"}),
+    ("m18_refmem", "prove", "new", "PASS", 600, None),
+    ("m18_refmem", "cover", "new", "PASS", 600, None),
+    ("m18_refmem", "late", "new", "FAIL", 600, {"outputs_equal", "read_equal"}),
+    ("m18_replies", "prove", "new", "PASS", 600, None),
+    ("m18_replies", "cover", "new", "PASS", 600, None),
+    ("m18_replies", "early", "new", "FAIL", 600, {"sum_reply", "fit_reply"}),
+    ("window_replies", "prove", "new", "PASS", 600, None),
+    ("window_replies", "cover", "new", "PASS", 600, None),
+    ("window_replies", "early", "new", "FAIL", 600, {"sum_reply", "ref_reply"}),
+    ("f1_stream", "prove", "new", "PASS", 600, None),
+    ("f1_stream", "cover", "new", "PASS", 600, None),
+    ("f1_stream", "same", "new", "FAIL", 600, {"fault_busy"}),
+    ("f2_control", "prove", "new", "PASS", 600, None),
+    ("f2_control", "cover", "new", "PASS", 600, None),
+    ("f2_control", "unarmed", "new", "FAIL", 600, {"request_quiet"}),
+    ("f2_control", "prove", "old", "FAIL", 600, {"request_quiet"}),
+    ("f3_estimate", "prove", "new", "PASS", 1800, None),
+    ("f3_estimate", "guarded", "new", "PASS", 600, None),
+    ("f3_estimate", "cover", "new", "PASS", 600, None),
+    ("f3_estimate", "early", "new", "FAIL", 600, {"fit_reply"}),
 ]
 
 # survivor 106, which the proofs of steps 1 to 4 are about
@@ -72,6 +85,22 @@ REFMEM_MUTANTS = {
                         "            window_lane <= win_ref_index[0];\n"),
 }
 REFMEM_MODULE = "module cal_refmem (\n"
+
+# The FIT reply steps assume on each module's ports what the step before proves on
+# another module's ports, so these ports must be wired to the same nets in jiangxi_cal.
+CHAIN_PORTS = {
+    "clock": {"u_control": "clk_cal", "u_stream": "clk", "u_estimate": "clk"},
+    "reset": {"u_control": "reset", "u_stream": "reset", "u_estimate": "reset"},
+    "stream_busy": {"u_control": "stream_busy", "u_stream": "stream_busy"},
+    "stream_fault": {"u_control": "stream_fault", "u_stream": "stream_fault"},
+    "arm": {"u_control": "arm", "u_stream": "arm", "u_estimate": "arm"},
+    "clear": {"u_control": "clear", "u_stream": "clear", "u_estimate": "clear"},
+    "win_fit_req": {"u_control": "win_fit_req", "u_estimate": "win_fit_req"},
+    "estimate_busy": {"u_control": "estimate_busy", "u_estimate": "estimate_busy"},
+}
+
+# the only file in which the 1.4 copy differs from the 1.3 copy
+RELEASE_CHANGE = "cal_regs.v"
 
 
 def find_once(text, pattern, name, line=None):
@@ -114,9 +143,49 @@ def build_mutants(rtl, mutants):
         (mutants / f"{module}.v").write_text(text)
 
 
-def run_task(work, environment, sby, task, limit):
+def instance_ports(text, instance):
+    """Return the port connections of one instance in jiangxi_cal.v."""
+    match = re.search(r"\)\s*" + instance + r"\s*\((.*?)\);", text, re.S)
+    if not match:
+        raise ValueError(f"jiangxi_cal.v: instance {instance} not found")
+    body = re.sub(r"//[^\n]*", "", match.group(1))
+    return dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body))
+
+
+def check_chain(rtl):
+    text = (rtl / "jiangxi_cal.v").read_text()
+    ports = {name: instance_ports(text, name) for name in ("u_control", "u_stream", "u_estimate")}
+    for signal, ends in CHAIN_PORTS.items():
+        nets = set()
+        for instance, port in ends.items():
+            net = ports[instance].get(port)
+            if net is None or not re.fullmatch(r"\w+", net):
+                raise ValueError(f"jiangxi_cal.v: {instance}.{port} is not a plain net ({net})")
+            nets.add(net)
+        if len(nets) != 1:
+            raise ValueError(f"jiangxi_cal.v: {signal} is wired to {', '.join(sorted(nets))}")
+
+
+def check_release_pair(rtl, old):
+    """The expected failure on the 1.3 copy only means something if cal_regs.v is the only change."""
+    files = {path.relative_to(rtl) for path in rtl.rglob("*.v")}
+    old_files = {path.relative_to(old) for path in old.rglob("*.v")}
+    if not files:
+        raise ValueError(f"no Verilog files in {rtl}")
+    changed = sorted(str(path) for path in files ^ old_files)
+    changed += sorted(str(path) for path in files & old_files
+                      if (rtl / path).read_bytes() != (old / path).read_bytes())
+    if changed != [RELEASE_CHANGE]:
+        raise ValueError(f"the two RTL folders differ in {', '.join(changed) or 'nothing'}, "
+                         f"not in {RELEASE_CHANGE} alone")
+
+
+def task_name(sby, task, release):
+    return f"{sby}_{task}" if release == "new" else f"{sby}_{task}_{release}"
+
+
+def run_task(work, environment, sby, task, name, limit):
     """Run one sby task; return why it stopped early, if it did, and its wall time."""
-    name = f"{sby}_{task}"
     start = time.monotonic()
     with open(work / f"{name}.log", "w") as output:
         try:
@@ -157,11 +226,13 @@ def judge(log, task, expected, failing, stopped):
             return outcome, False, f"{failed[0][0]} fails at step {failed[0][1]}"
         return outcome, False, f"see {log.name}"
 
-    if task == "prove":
-        if "successful proof by k-induction" not in text:
-            return outcome, False, "no k-induction result"
-        return outcome, True, "proof by k-induction"
-    if task == "cover":
+    if expected == "PASS" and task in PROVE_TASKS:
+        if "successful proof by k-induction" in text:
+            return outcome, True, "proof by k-induction"
+        if re.search(r"engine_\d+ \(abc pdr\) returned pass", text):
+            return outcome, True, "proof by PDR"
+        return outcome, False, "no k-induction or PDR result"
+    if expected == "PASS" and task == "cover":
         reached = re.findall(r"reached cover statement (\S+)", text)
         if not reached or "unreached cover statement" in text:
             return outcome, False, "cover statements not all reached"
@@ -176,66 +247,79 @@ def judge(log, task, expected, failing, stopped):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Equivalence proofs of mutation survivors 18, 105 and 106")
-    parser.add_argument("rtl", help="RTL folder, for example build/clamp/rtl")
+    parser = argparse.ArgumentParser(description="Equivalence proofs of mutation survivors 18, 105 and 106 "
+                                                 "and the window reply proofs")
+    parser.add_argument("--rtl", required=True, help="release 1.4 RTL folder, for example build/window/rtl")
+    parser.add_argument("--old-rtl", required=True,
+                        help="release 1.3 RTL folder, for example build/clamp/rtl, on which the FIT "
+                             "reply proof of cal_control must fail")
     parser.add_argument("work", help="work folder, for example build/formal")
     parser.add_argument("jobs", nargs="?", type=int, default=4, help="tasks at a time (default 4)")
     args = parser.parse_args()
     if args.jobs < 1:
         parser.error("jobs must be at least 1")
 
-    rtl = Path(args.rtl).resolve()
+    folders = {"new": Path(args.rtl).resolve(), "old": Path(args.old_rtl).resolve()}
     work = Path(args.work).resolve()
     mutants = work / "mutants"
-    print(f"RTL: {rtl}")
+    print(f"RTL: {folders['new']}")
+    print(f"1.3 RTL: {folders['old']}")
     print(f"work folder: {work}, {args.jobs} tasks at a time")
 
     # clear what an earlier run left, so that no stale log can pass
     work.mkdir(parents=True, exist_ok=True)
     shutil.rmtree(mutants, ignore_errors=True)
-    for sby, task, *_ in TASKS:
-        shutil.rmtree(work / f"{sby}_{task}", ignore_errors=True)
-        (work / f"{sby}_{task}.log").unlink(missing_ok=True)
+    for sby, task, release, *_ in TASKS:
+        name = task_name(sby, task, release)
+        shutil.rmtree(work / name, ignore_errors=True)
+        (work / f"{name}.log").unlink(missing_ok=True)
 
-    # tools and mutants
+    # tools, RTL checks and mutants
     problem = None
     missing = [tool for tool in TOOLS if shutil.which(tool) is None]
     if missing:
         problem = f"missing tools: {', '.join(missing)}"
     else:
         try:
-            build_mutants(rtl, mutants)
+            check_chain(folders["new"])
+            check_release_pair(folders["new"], folders["old"])
+            build_mutants(folders["new"], mutants)
         except (OSError, ValueError) as error:
             problem = str(error)
     if problem:
         print(f"ERROR {problem}")
-        for sby, task, expected, *_ in TASKS:
-            print(f"{sby:<13} {task:<10} expect {expected:<5} got {'NOT RUN':<8} {0:>5} s  MISS")
+        for sby, task, release, expected, *_ in TASKS:
+            print(f"{sby:<14} {task:<9} {release:<3} expect {expected:<5} got {'NOT RUN':<8} {0:>5} s  MISS")
         print(f"FORMAL FAIL: 0 of {len(TASKS)} tasks as expected, none run")
         return 1
 
-    environment = dict(os.environ, FORMAL_DIR=str(FORMAL_DIR), FORMAL_RTL=str(rtl), FORMAL_MUTANTS=str(mutants))
+    environments = {release: dict(os.environ, FORMAL_DIR=str(FORMAL_DIR), FORMAL_RTL=str(folder),
+                                  FORMAL_MUTANTS=str(mutants))
+                    for release, folder in folders.items()}
 
     # longest tasks first
-    order = sorted(TASKS, key=lambda entry: -entry[3])
+    started = time.monotonic()
+    order = sorted(TASKS, key=lambda entry: -entry[4])
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {(sby, task): pool.submit(run_task, work, environment, sby, task, limit)
-                   for sby, task, _, limit, _ in order}
+        futures = {(sby, task, release): pool.submit(run_task, work, environments[release], sby, task,
+                                                     task_name(sby, task, release), limit)
+                   for sby, task, release, _, limit, _ in order}
 
     good = 0
-    for sby, task, expected, _, failing in TASKS:
-        stopped, seconds = futures[(sby, task)].result()
-        outcome, ok, note = judge(work / f"{sby}_{task}.log", task, expected, failing, stopped)
+    for sby, task, release, expected, _, failing in TASKS:
+        stopped, seconds = futures[(sby, task, release)].result()
+        log = work / f"{task_name(sby, task, release)}.log"
+        outcome, ok, note = judge(log, task, expected, failing, stopped)
         good += ok
-        print(f"{sby:<13} {task:<10} expect {expected:<5} got {outcome:<8} {seconds:5.0f} s  "
+        print(f"{sby:<14} {task:<9} {release:<3} expect {expected:<5} got {outcome:<8} {seconds:5.0f} s  "
               f"{'ok  ' if ok else 'MISS'} {note}")
 
+    wall = time.monotonic() - started
     if good != len(TASKS):
-        print(f"FORMAL FAIL: {good} of {len(TASKS)} tasks as expected")
+        print(f"FORMAL FAIL: {good} of {len(TASKS)} tasks as expected in {wall:.0f} s")
         return 1
-    print(f"FORMAL PASS: {good} of {len(TASKS)} tasks as expected")
+    print(f"FORMAL PASS: {good} of {len(TASKS)} tasks as expected in {wall:.0f} s")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
