@@ -14,10 +14,11 @@ step model python3 -m unittest model/test_cal_model.py
 regenerated=build/ci/cases
 step cases bash -c "rm -rf $regenerated && python3 tests/gen_cases.py --out $regenerated >/dev/null && diff -r -q -x README.rst tests/cases $regenerated"
 
-# the ECO configurations of releases 1.1 to 1.3 read
+# the ECO configurations of releases 1.1 to 1.4 read
 step validate-hold-eco signoff validate signoff/jiangxi_cal_hold_eco.toml
 step validate-leakage-eco signoff validate signoff/jiangxi_cal_leakage_eco.toml
 step validate-clamp-eco signoff validate signoff/jiangxi_cal_clamp_eco.toml
+step validate-window-eco signoff validate signoff/jiangxi_cal_window_eco.toml
 
 # sources, bench, coverage and mutants
 step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
@@ -26,6 +27,11 @@ step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,cove
 # regenerates the cases, and the patched bench passes on the patched RTL
 step clamp-copy make clamp-copy
 step clamp-bench signoff run signoff/jiangxi_cal_clamp_eco.toml --only design,bench -j "$THREADS" --out build/signoff/ci-clamp-bench
+
+# release 1.4: both patches apply in order, and the second copy's bench passes
+# on its RTL
+step window-copy make window-copy
+step window-bench signoff run signoff/jiangxi_cal_window_eco.toml --only design,bench -j "$THREADS" --out build/signoff/ci-window-bench
 
 # the flow through global placement, then its placed database
 step place make place THREADS="$THREADS"

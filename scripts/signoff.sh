@@ -1,8 +1,9 @@
 #!/bin/bash
-# Full sign-off of release 1.3: the 1.0 flow to GDS, the hold, leakage and
-# delay-clamp ECOs on top of it, every check of signoff on all four databases,
-# then the views and the project's own scripts on the clamp ECO's database. Each
-# step runs even when an earlier one failed, and the last line counts them.
+# Full sign-off of release 1.4: the 1.0 flow to GDS, the hold, leakage,
+# delay-clamp and window ECOs on top of it, every check of signoff on all five
+# databases, then the views and the project's own scripts on the window ECO's
+# database. Each step runs even when an earlier one failed, and the last line
+# counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,13 +14,13 @@ RUN_NAME=${RUN_NAME:-}
 LABEL=${RUN_NAME:-at commit $(git describe --always --dirty)}
 source scripts/steps.sh
 
-ECO=build/flow/10_clamp_eco
-ECO_SIGNOFF=build/signoff/clamp_eco
-ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_clamp_eco.gds)
+ECO=build/flow/11_window_eco
+ECO_SIGNOFF=build/signoff/window_eco
+ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_window_eco.gds)
 ECO_REPORTS=(RISK_DB=$ECO.odb RISK_SPEF_DIR=$ECO_SIGNOFF/parasitics)
-# the patched design, its four-state bench and the ECO's own scan chains
-ECO_CHECKS=(DESIGN_FILE=eco/clamp_design.json FOURSTATE_BENCH=build/clamp/tb/fourstate_tb.v
-    SCAN_REPORT=build/flow/10_clamp_eco_chains.txt)
+# the patched design, its four-state bench and the ECO's own chain report
+ECO_CHECKS=(DESIGN_FILE=eco/window_design.json FOURSTATE_BENCH=build/window/tb/fourstate_tb.v
+    SCAN_REPORT=build/flow/11_window_eco_chains.txt)
 
 record=()
 [ "$RECORD" = 1 ] && record=(--record)
@@ -65,13 +66,22 @@ step clamp-synth make clamp-synth
 step clamp-eco make clamp-eco-gds THREADS="$THREADS"
 wait "$hold_eco_pid"
 step signoff-hold-eco bash -c 'background_result hold_eco'
+background_signoff clamp_eco signoff/jiangxi_cal_clamp_eco.toml
+clamp_eco_pid=$!
 
-# every check of the clamp ECO's database, both modes, SS, TT and FF
-step signoff-clamp-eco signoff run signoff/jiangxi_cal_clamp_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
+# release 1.4: the second patched copy, its synthesis, the window ECO and its stream
+step window-copy make window-copy
+step window-synth make window-synth
+step window-eco make window-eco-gds THREADS="$THREADS"
+
+# every check of the window ECO's database, both modes, SS, TT and FF
+step signoff-window-eco signoff run signoff/jiangxi_cal_window_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
 wait "$leakage_eco_pid"
 step signoff-leakage-eco bash -c 'background_result leakage_eco'
+wait "$clamp_eco_pid"
+step signoff-clamp-eco bash -c 'background_result clamp_eco'
 
-# hand-off views from the clamp ECO's database
+# hand-off views from the window ECO's database
 step views make views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 step check-views make check-views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 
@@ -87,15 +97,18 @@ step leakage-report make -j3 leakage-report LEAKAGE_RUN="$LABEL"
 step flow-vs-signoff-clamp-eco make flow-vs-signoff-clamp-eco
 step endpoints-vs-signoff-clamp-eco make endpoints-vs-signoff-clamp-eco
 step hold-groups-clamp-eco make hold-groups-clamp-eco
+step flow-vs-signoff-window-eco make flow-vs-signoff-window-eco
+step endpoints-vs-signoff-window-eco make endpoints-vs-signoff-window-eco
+step hold-groups-window-eco make hold-groups-window-eco
 step risk-paths make risk-paths "${ECO_REPORTS[@]}"
-# the leaves that gained a register, on 1.2 and on 1.3
+# the leaves that gained a register in 1.3, on 1.2 and on 1.4
 LEAVES=CLOCK_LEAVES=build/flow/reports/clamp_eco/leaves.txt
 step clock-report-leakage-eco make clock-report RISK_DB=build/flow/09_leakage_eco.odb \
     RISK_SPEF_DIR=build/signoff/leakage_eco/parasitics RISK_DIR=build/risk_paths_leakage_eco "$LEAVES"
 step clock-report make clock-report "${ECO_REPORTS[@]}" "$LEAVES"
 step liberty-compare make liberty-compare THREADS="$THREADS" "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 
-# the project's own checks on the clamp ECO's block
+# the project's own checks on the window ECO's block
 step scan-shift make scan-shift SCAN_NETLIST=$ECO.v "${ECO_CHECKS[@]}"
 step fourstate make fourstate "${ECO_CHECKS[@]}"
 step block-figures make block-figures BLOCK_DB=$ECO.odb
@@ -103,6 +116,15 @@ step netlist-latency make netlist-latency LATENCY_NETLIST=$ECO.v "${ECO_CHECKS[@
 step integration-figures make integration-figures "${ECO_VIEWS[@]}" "${ECO_CHECKS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 step image make image CHECK_DB=$ECO.odb
 step clamp-zoom make clamp-zoom
+step window-zoom make window-zoom
+
+# the FIT window read against a stream fault's clear, on the 1.4 copy, and the
+# proofs of the window replies and of the mutation survivors
+step window-hang make window-hang WINDOW_RTL=build/window/rtl
+step mutant-proofs make mutant-proofs
+
+# stages up to 1.3 against the committed manifest, before it is renewed
+step stage-manifest-check make stage-manifest-check
 
 # content of every stage, for the next build to be compared against
 [ "$RECORD" = 1 ] && step stage-manifest make stage-manifest
