@@ -32,6 +32,10 @@ module f2_top (
     wire arm;
     wire clear;
     wire win_fit_req;
+    wire [3:0]  run_pilots;
+    wire [11:0] run_sb_first;
+    wire [9:0]  run_sb_width;
+    wire [4:0]  run_elem_base;
 
     cal_control dut (
         .clk_cal (clk_cal), .clk_cfg (clk_cfg), .rst_cal_n (rst_cal_n),
@@ -46,7 +50,8 @@ module f2_top (
         .fit_invalid_event (fit_invalid_event),
         .delay_clamped_event (delay_clamped_event),
         .arm (arm), .clear (clear),
-        .run_pilots (), .run_sb_first (), .run_sb_width (), .run_elem_base (),
+        .run_pilots (run_pilots), .run_sb_first (run_sb_first),
+        .run_sb_width (run_sb_width), .run_elem_base (run_elem_base),
         .run_step_limit (), .run_weight_shift (), .run_delay_scale (),
         .win_ref_req (), .win_ref_write (), .win_ref_index (), .win_ref_wdata (),
         .win_ref_done (win_ref_done), .win_ref_rdata (win_ref_rdata),
@@ -68,11 +73,17 @@ module f2_top (
     reg busy_before = 1'b0;
     reg arm_before = 1'b0;
     reg estimate_before = 1'b0;
+    reg reset_before = 1'b0;
+    reg [30:0] settings_before = 31'd0;
+
+    wire [30:0] settings = {run_pilots, run_sb_first, run_sb_width, run_elem_base};
 
     always @(posedge clk_cal) begin
         busy_before <= stream_busy;
         arm_before <= arm;
         estimate_before <= estimate_busy;
+        reset_before <= reset;
+        settings_before <= settings;
     end
 
     // requests of the last two cycles with no reset since
@@ -101,6 +112,19 @@ module f2_top (
         if (reset_seen) begin
             request_quiet: assert (!request_window || (!clear && !arm));
             request_idle: assert (!win_fit_req || !estimate_before);
+        end
+    end
+
+    // guarantees for the chain spacing steps
+    // The negative task drift claims that the settings change only with a reset.
+    always @* begin
+        if (reset_seen) begin
+            arm_idle: assert (!arm || !busy_before);
+`ifdef DRIFT
+            settings_held: assert (settings == settings_before || reset_before);
+`else
+            settings_held: assert (settings == settings_before || arm || reset_before);
+`endif
         end
     end
 

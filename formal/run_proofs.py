@@ -11,7 +11,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 FORMAL_DIR = Path(__file__).resolve().parent
-PROVE_TASKS = ("prove", "guarded")
+PROVE_TASKS = ("prove", "guarded", "lemmas", "sequence", "code", "divide", "write", "product",
+               "valid", "returned", "issued", "waiting", "active")
 TOOLS = ("sby", "yosys", "yosys-smtbmc", "yosys-abc", "yices-smt2")
 
 # sby file, task, RTL (release 1.4 or the 1.3 copy), expected result, time limit (s),
@@ -47,11 +48,27 @@ TASKS = [
     ("f2_control", "prove", "new", "PASS", 600, None),
     ("f2_control", "cover", "new", "PASS", 600, None),
     ("f2_control", "unarmed", "new", "FAIL", 600, {"request_quiet"}),
+    ("f2_control", "drift", "new", "FAIL", 600, {"settings_held"}),
     ("f2_control", "prove", "old", "FAIL", 600, {"request_quiet"}),
-    ("f3_estimate", "prove", "new", "PASS", 1800, None),
+    ("f3_estimate", "lemmas", "new", "PASS", 600, None),
+    ("f3_estimate", "sequence", "new", "PASS", 600, None),
+    ("f3_estimate", "code", "new", "PASS", 600, None),
+    ("f3_estimate", "divide", "new", "PASS", 600, None),
+    ("f3_estimate", "write", "new", "PASS", 600, None),
+    ("f3_estimate", "product", "new", "PASS", 600, None),
+    ("f3_estimate", "valid", "new", "PASS", 600, None),
+    ("f3_estimate", "returned", "new", "PASS", 600, None),
+    ("f3_estimate", "issued", "new", "PASS", 600, None),
+    ("f3_estimate", "waiting", "new", "PASS", 600, None),
+    ("f3_estimate", "active", "new", "PASS", 600, None),
+    ("f3_estimate", "prove", "new", "PASS", 600, None),
     ("f3_estimate", "guarded", "new", "PASS", 600, None),
     ("f3_estimate", "cover", "new", "PASS", 600, None),
     ("f3_estimate", "early", "new", "FAIL", 600, {"fit_reply"}),
+    ("f3_estimate", "nospacing", "new", "FAIL", 600, {"line_age"}),
+    ("f4_chains", "prove", "new", "PASS", 600, None),
+    ("f4_chains", "cover", "new", "PASS", 3600, None),
+    ("f4_chains", "unheld", "new", "FAIL", 600, {"end_spacing"}),
 ]
 
 # survivor 106, which the proofs of steps 1 to 4 are about
@@ -86,7 +103,7 @@ REFMEM_MUTANTS = {
 }
 REFMEM_MODULE = "module cal_refmem (\n"
 
-# The FIT reply steps assume on each module's ports what the step before proves on
+# The FIT reply steps assume on each module's ports what another step proves on
 # another module's ports, so these ports must be wired to the same nets in jiangxi_cal.
 CHAIN_PORTS = {
     "clock": {"u_control": "clk_cal", "u_stream": "clk", "u_estimate": "clk"},
@@ -97,6 +114,14 @@ CHAIN_PORTS = {
     "clear": {"u_control": "clear", "u_stream": "clear", "u_estimate": "clear"},
     "win_fit_req": {"u_control": "win_fit_req", "u_estimate": "win_fit_req"},
     "estimate_busy": {"u_control": "estimate_busy", "u_estimate": "estimate_busy"},
+    "run_pilots": {"u_control": "run_pilots", "u_stream": "run_pilots"},
+    "run_sb_first": {"u_control": "run_sb_first", "u_stream": "run_sb_first", "u_estimate": "run_sb_first"},
+    "run_sb_width": {"u_control": "run_sb_width", "u_stream": "run_sb_width", "u_estimate": "run_sb_width"},
+    "run_elem_base": {"u_control": "run_elem_base", "u_stream": "run_elem_base",
+                      "u_estimate": "run_elem_base"},
+    "sum_valid": {"u_stream": "sum_valid", "u_estimate": "sum_valid"},
+    "sum_subband": {"u_stream": "sum_subband", "u_estimate": "sum_subband"},
+    "sum_element": {"u_stream": "sum_element", "u_estimate": "sum_element"},
 }
 
 # the only file in which the 1.4 copy differs from the 1.3 copy

@@ -76,6 +76,12 @@ step window-eco make window-eco-gds THREADS="$THREADS"
 
 # every check of the window ECO's database, both modes, SS, TT and FF
 step signoff-window-eco signoff run signoff/jiangxi_cal_window_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
+
+# The proofs take about 20 minutes on 4 threads, so they run beside the
+# reports below and are counted at the end.
+( /usr/bin/time -f '%e %M' -o build/step_times/mutant-proofs-background.time \
+    make mutant-proofs > build/mutant_proofs.log 2>&1; echo $? > build/mutant_proofs.rc ) &
+proofs_pid=$!
 wait "$leakage_eco_pid"
 step signoff-leakage-eco bash -c 'background_result leakage_eco'
 wait "$clamp_eco_pid"
@@ -121,7 +127,8 @@ step window-zoom make window-zoom
 # the FIT window read against a stream fault's clear, on the 1.4 copy, and the
 # proofs of the window replies and of the mutation survivors
 step window-hang make window-hang WINDOW_RTL=build/window/rtl
-step mutant-proofs make mutant-proofs
+wait "$proofs_pid"
+step mutant-proofs bash -c 'cat build/mutant_proofs.log; exit "$(cat build/mutant_proofs.rc)"'
 
 # stages up to 1.3 against the committed manifest, before it is renewed
 step stage-manifest-check make stage-manifest-check
