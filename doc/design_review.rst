@@ -202,3 +202,65 @@ and each passed.
        set.
      - the patched bench's clamp runs (``ABORT`` before a clamped record leaves, ``rst_cfg_n``
        reset alone)
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the engine busy in the cycle in which ``stream_fault`` is high and raises the
+``ID`` version to 3, as an ECO on the routed database of release 1.3. It fixes the ``FIT`` window
+hang that the port-level test ``sim/fit_window_hang_tb.sv`` (``make window-hang``) found after
+release 1.3, at 1 of 24 offsets of the faulty beat against the read, and the lost ``ARM`` of the
+same alignment (:doc:`releases`, Release 1.4). On the patched copy the test passed in run R19,
+with no offset hanging. The rows below are the failing cases of the plan of release 1.4, with the
+check that covers each. Run R19 made those checks, with the results given in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 12 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - An ``ARM`` that executes in the cycle in which ``stream_fault`` is high (T + 1 after an
+       out-of-order beat judged in T) is accepted and acknowledged without error. Its ``arm``
+       meets ``drop`` in T + 2, and ``drop`` wins, so the engine stays idle and ``arm_refused``
+       stays clear. Releases 1.0 to 1.3 all behave so.
+     - breaks function
+     - The idle condition that closes the windows in that cycle also refuses the ``ARM``, with
+       ``cfg_error`` and ``arm_refused``. The interface gives the outcome in each cycle around a
+       fault, and the README lists the lost arm for 1.0 to 1.3.
+     - bench run ``window_fault`` (an ``ARM`` swept over every cycle of the access around the
+       fault) on the patched RTL, and in sign-off's gate-level runs on the 1.4 netlist: passed in
+       R19. On the 1.3 RTL the same run fails on the lost ``ARM`` and the hang.
+   * - DR-19
+     - Version 3 changes read bit 8 from 0 to 1, but the edit of 1.3 tied the ID select's input
+       of that bit's OA211 to its tie cell ``eco_clamp_rdata8_high``. With the idle gate alone,
+       equivalence against the patched copy and the bench's ID check fail. The rewire leaves the
+       tie cell driving nothing, and removing it fails the frozen check's placement keep while
+       its except list is empty. ``response_rdata[8]`` does not lie behind the idle net, so a
+       slack check of that net alone misses it.
+     - blocks sign-off
+     - The select goes back to that input, and the tie cell is removed and named under except
+       with its reason. ``response_rdata[8]`` and the select's other endpoints are timed before
+       the edit, the goals count the removed cell, and the patched four-state bench expects
+       version 3.
+     - sign-off equiv, frozen and goals of ``jiangxi_cal_window_eco``, bench ``registers`` on
+       the patched RTL and in the gate-level runs on the 1.4 netlist, and the four-state
+       simulation with the patched bench: passed in R19 (2 cells added, 1 removed)
+   * - DR-20
+     - A proof of the ``FIT`` reply scoped like that of the ``SUM`` and ``REF`` replies (the
+       modules with every input free) fails on the fixed copy as on 1.3. With ``win_fit_req``
+       and ``clear`` high in one cycle, ``win_read_issued`` and ``sram_enable`` stay 0 and no
+       ``win_fit_done`` comes. With ``cal_regs`` added but the engine state free, a free
+       ``stream_fault`` in the cycle after the window opens drops the read in the same way, and
+       no ``win_fit_done`` comes.
+     - blocks sign-off of the release's evidence
+     - The proof holds the control together with the unwrap in proved assume-guarantee steps
+       (stream control, control, chain spacing, estimate). The estimate step also needed the
+       chain spacing, because ``cal_estimate`` alone can start a chain while the fit before is
+       still busy. The control step fails on the 1.3 copy.
+     - ``make mutant-proofs``: 51 of 51 tasks as expected in R19, with the control step's
+       counterexample on the 1.3 copy (``request_quiet`` fails at step 4)

@@ -8,27 +8,28 @@ after each subband's last beat. This page gives the team that places it everythi
 hand-off views do not say by themselves. Its ports and registers are specified in
 :doc:`interface`.
 
-The figures come from run R18 (release 1.3, the same as R17's): the database of release 1.2 with the functional ECO
-of ``eco/clamp_eco.tcl``, which added ``STATUS`` bit 15 and ``ID`` version 2 with 17 cells and
-moved no cell. The ports, pins and budgets are those of every earlier release. They
-are written by
+Release 1.4 is the database of release 1.3 with the functional ECO of ``eco/window_eco.tcl``,
+which keeps the engine busy in the cycle in which a stream fault is raised and raises the ``ID``
+version to 3. It adds no register, and the ports, pins and budgets are those of every earlier
+release. The figures come from run R19. They are written by
 ``make integration-figures`` into ``integration_figures.inc``, which this page includes, so the
-tables below are generated and must not be edited by hand.
+tables below are generated and must not be edited by hand. Releases 1.0 to 1.3 have two defects
+at the register port that software must avoid (Known defects of releases 1.0 to 1.3).
 
 Hand-off views
 --------------
 
 ``make views`` writes every view from a routed database, one OpenROAD session a view, corner or
-mode, into ``build/flow/views/``. For release 1.3, ``make signoff`` writes them from the clamp
-ECO's database (``VIEW_DB=build/flow/10_clamp_eco.odb``), and the GDS is the stream of ``make
-clamp-eco-gds``.
+mode, into ``build/flow/views/``. For release 1.4 they come from the window ECO's database
+(``VIEW_DB=build/flow/11_window_eco.odb``), and the GDS is the stream of ``make
+window-eco-gds``. Release 1.3's views came from ``10_clamp_eco.odb`` in the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``build/flow/jiangxi_cal_clamp_eco.gds``
+   * - ``build/flow/jiangxi_cal_window_eco.gds``
      - the layout, streamed by KLayout from the ECO's DEF with the kit's cell layouts. The nine
        SRAMs are empty cells (``fakeram7_2048x39``, ``fakeram_256x64``, ``fakeram7_128x64``)
        because the kit has no layout for them.
@@ -50,7 +51,8 @@ clamp-eco-gds``.
        counted from the register that sign-off took for the mean clock arrival
 
 ``make check-views`` reads every view back with its own reader and holds it to the final DEF
-(``scripts/check_views.py``). On the clamp ECO database of R17 and of R18 every view passed.
+(``scripts/check_views.py``). On the clamp ECO database of R17 and of R18 every view passed,
+and on the window ECO database of R19 every view passed too.
 
 Outline and pins
 ----------------
@@ -152,8 +154,9 @@ analysis.
 (:doc:`liberty_comparison`). Its session that stands for sign-off reproduced all of sign-off's
 port rows to within 0.001 ps, and a
 chip made of the block alone, read through the views with the same budgets, drivers, loads and
-derates, gave each port's slack again. On the clamp ECO database of R17 and of R18 the two agree within 0.7 ps at every
-port and corner, with or without the clock drivers' delay on both sides. Each corner's view is
+derates, gave each port's slack again. On the clamp ECO database of R17 and of R18 the two agree
+within 0.7 ps at every port and corner, and on the window ECO database of R19 within
+0.7 ps as well, with or without the clock drivers' delay on both sides. Each corner's view is
 written in a session of its own, so the FF view keeps FF's clock to output (356.1 ps late at
 ``est_*``, against 612.5 ps at SS). The views that release 1.0 shipped (commit 43334a7) counted
 the clock arcs from an ideal edge and gave each input one capacitance, and differed from sign-off
@@ -234,7 +237,9 @@ Latency
 The first estimate record of a subband leaves exactly 30 cycles of ``clk_cal`` after the beat that
 carries the subband's last subcarrier, for every setting (:doc:`interface`, Latency). The FFT and
 the array controller hard-code this value. ``make netlist-latency`` (``scripts/netlist_latency.sh``)
-measures it on the routed netlist: it runs the testbench's workload on the routed netlist (``10_clamp_eco.v`` in release 1.3, with the patched bench and cases) in
+measures it on the routed netlist: it runs the testbench's workload on the routed netlist
+(``11_window_eco.v`` in release 1.4, ``10_clamp_eco.v`` in 1.3, each with its patched bench and
+cases) in
 Verilator, with cell models made from the kit's Liberty and the project's SRAM models, and takes
 the smallest and largest latency over all subbands from the bench's own monitor. The run has no cell
 delays, so it shows the cycle count of the netlist and not its timing.
@@ -262,6 +267,50 @@ The memories ship a typical view only. Sign-off timed them with a 10% derate ear
 counted their power from fixed figures. Every timing, power and drop figure that touches them is
 therefore an estimate. The GDS holds them as empty cells under their macro names, so the chip's
 stream must merge their layouts in, and DRC and LVS of the block took them as their LEF pins.
+
+Known defects of releases 1.0 to 1.3
+------------------------------------
+
+Both defects come from one alignment. A stream fault raises its flag one cycle before the clear
+that it causes reaches the engine, and in that cycle releases 1.0 to 1.3 can see the engine idle
+(:doc:`interface`, Accesses around a stream fault). An access that executes there sees an idle
+engine, and the clear of the next cycle then cuts it. Release 1.4 refuses such an access with
+``cfg_error``, as on any busy engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Case that triggers it
+     - What software sees
+   * - ``FIT`` window hang
+     - A ``FIT`` read executes in the cycle after an out-of-order beat is judged, while
+       nothing else is in flight (no in-band beat in the three cycles before the faulty one, no
+       drain and no record pending).
+     - No ``cfg_ack``. The register port stays blocked, ``ABORT`` included, until ``rst_cal_n``.
+   * - lost ``ARM``
+     - An ``ARM`` executes in that same cycle.
+     - The write completes without error, but the engine stays idle, ``STATUS.arm_refused``
+       stays clear and no burst starts.
+
+Both need an access that is issued while a burst is streaming and lands on the cycle after a
+fault. A driver that waits for the engine to be idle never issues one. The engine cannot leave
+idle without an ``ARM``, and a fault needs a streaming burst, so once a ``STATUS`` read has
+returned bit 0 set, no later access can meet a fault until the next ``ARM``. On releases 1.0 to
+1.3, software avoids both defects as follows:
+
+* Read the ``FIT`` window or write ``ARM`` only after a ``STATUS`` read has returned bit 0 set,
+  with no ``ARM`` written since. Do not retry a refused ``FIT`` read or ``ARM`` in a loop while a
+  burst may be running. The ``SUM`` and ``REF`` windows are not affected.
+* Where that cannot be kept, make the access only while no beats arrive on ``fft_*``, since a
+  fault needs a beat.
+* After an ``ARM`` that returned no error, read ``STATUS``. Bit 1 or 2 shows a burst armed or
+  streaming. If both are clear and ``BURSTS`` has not counted up, the burst is not running:
+  either the arm was lost or the new burst faulted at once, and bit 8 is set in both cases.
+  Clear bit 8 and arm again.
+
+A hang leaves the register port unusable until ``rst_cal_n``, which also clears every setting
+and status bit. The SRAMs keep their contents through that reset.
 
 Not checked, and estimates
 --------------------------

@@ -261,8 +261,8 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4A43_02nn
-     - 31:16 0x4A43, 15:8 version 2, 7:0 ``CONTEXTS`` (nn)
+     - 0x4A43_vvnn
+     - 31:16 0x4A43, 15:8 version (vv, see below), 7:0 ``CONTEXTS`` (nn)
    * - 0x0004
      - ``COMMAND``
      - WO
@@ -346,12 +346,34 @@ Register map
      -
      - half h of fit word m (0 to 2) of chain c, element e
 
-Unused bits of a register read as zero and ignore writes. Release 1.3 added ``STATUS`` bit 15
-and raised the ``ID`` version from 1 to 2. Databases of earlier releases read version 1 and have
-no bit 15, which there reads as zero like any unused bit.
+Unused bits of a register read as zero and ignore writes. The ``ID`` version tells software
+which release it talks to. Databases before 1.3 have no ``STATUS`` bit 15, which there reads as
+zero like any unused bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID`` bits 15:8
+     - ``ID`` with ``CONTEXTS`` = 32
+     - Change seen at the ports
+   * - 1.0 to 1.2
+     - 1
+     - 0x4A43_0120
+     -
+   * - 1.3
+     - 2
+     - 0x4A43_0220
+     - ``STATUS`` bit 15 (``delay_clamped``)
+   * - 1.4
+     - 3
+     - 0x4A43_0320
+     - the engine is not idle in the cycle after a stream fault is detected (Accesses around a
+       stream fault)
 
 Status bits 0 to 2 show the engine's state: ``idle`` means not armed, no burst in progress, and no
-drain, estimate, fit or output record pending. ``armed`` means waiting for the first beat, and
+drain, estimate, fit or output record pending. From release 1.4 the engine is also not idle in
+the cycle in which a stream fault is raised (T + 1 below). ``armed`` means waiting for the first beat, and
 ``streaming`` means a burst has started and its last beat has not yet arrived. Writing 1 to a
 sticky bit clears it. Bit 12 is set by any estimate record whose step bit is set, bit 13 by
 any sum-bank add that clamps, and bit 14 by any invalid fit. When a sticky event and its clear meet in one cycle, the event wins and the
@@ -405,6 +427,92 @@ Memory windows answer only while the engine is idle. At any other time an access
 ``REF``, ``SUM`` or ``FIT`` completes with ``cfg_error`` and changes nothing. Because the
 settings are copied at the arm and the windows are closed until the engine is idle again, no
 register access can meet the burst on a memory or a setting.
+
+Accesses around a stream fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream fault ends a burst over three cycles of ``clk_cal``. Let T be the cycle after the one in
+which the faulty beat is on ``fft_*``, so the beat sits in the input flops in T and the checker
+judges it there. The engine is still streaming in T. In T + 1 ``streaming`` and ``armed`` are
+low and the fault is raised, and in T + 2 the fault's clear reaches the engine, which drops
+everything in flight at the end of that cycle. From T + 3 the engine is idle until the next arm,
+and no record is on ``est_*``.
+
+The clear comes one cycle after the fault, so an access that executed in T + 1 and saw an idle
+engine would meet it: a window request and an arm both reach the engine in the cycle after
+they execute. From release 1.4 the engine therefore counts as busy in T + 1, and an access there
+is refused like any access to a busy engine.
+
+Every access executes in a single ``clk_cal`` cycle, and a window access then waits for its
+memory's reply. That cycle lies a few ``clk_cal`` cycles
+after ``cfg_req`` rises, behind the port flop and the two-flop synchronizer of the bridge, and
+where exactly depends on the phase of the two clocks, so software cannot aim an access at a
+given cycle. The table gives the outcome of an access by the cycle in which it executes.
+
+.. list-table:: Outcome in release 1.4, by the cycle in which the access executes
+   :header-rows: 1
+
+   * - Cycle
+     - Engine
+     - ``REF``, ``SUM``, ``FIT`` read or write
+     - ``ARM``
+     - ``STATUS`` read
+   * - T
+     - busy (streaming)
+     - ``cfg_error``, nothing changes
+     - refused: ``cfg_error``, ``arm_refused`` set
+     - bit 2 set, bit 0 clear, bit 8 not yet set
+   * - T + 1
+     - busy (fault raised)
+     - ``cfg_error``, nothing changes
+     - refused: ``cfg_error``, ``arm_refused`` set
+     - bits 0 to 2 clear, bit 8 not yet set
+   * - T + 2
+     - busy only if work is still in flight (see below)
+     - answers if idle, else ``cfg_error``
+     - accepted if idle and the settings are legal, else refused
+     - bit 8 set, bit 0 as the engine
+   * - T + 3 and later
+     - idle until the next arm
+     - answers
+     - accepted if the settings are legal
+     - bits 0 and 8 set
+
+An access that executes in T + 2 does not meet the clear either, because its window request or
+arm reaches the engine in T + 3, after the clear. An arm accepted in T + 2 arms the engine for a
+new burst as usual.
+
+Only the windows, ``ARM`` and ``STATUS`` bit 0 depend on the engine being idle. ``ABORT``, the
+settings, ``BURSTS``, ``ID``, ``REF_CHECK``, the flip registers and a write to ``STATUS`` behave
+the same in every one of these cycles. An ``ABORT`` completes without error in each of them, and
+a write of 1 to ``STATUS`` bit 8 that executes in T + 1 leaves the bit set, because the event
+wins over its clear.
+
+In T + 1 and T + 2 the engine is busy only through work that the burst left in flight. An in-band
+beat within three cycles before the faulty beat is still in the context pipeline in T + 1 (within
+two cycles, also in T + 2), and so is any drain or record that has not left. Within a subband,
+with beats back to back, T + 1 and T + 2 are therefore busy in every release. A fault that
+follows a gap of three or more cycles without an in-band beat, or that falls in the lead-in or
+tail outside the subbands, with no drain or record in flight, finds no other work there. T + 2
+is then idle, and so is T + 1 in releases 1.0 to 1.3.
+
+Software sees a refusal in T or T + 1 as it sees any refusal from a busy engine, and retries.
+By the time the retry executes, tens of cycles later, the clear has emptied the engine and the
+access proceeds. ``STATUS`` bit 8 then shows why the burst ended.
+
+Releases 1.0 to 1.3 differ in T + 1 only. Their idle condition ignores the fault, so if nothing
+else is in flight the engine reads idle in T + 1, and:
+
+* a ``FIT`` read opens the window, and the clear in T + 2 drops the request in the cycle in
+  which the memory grants it. No ``cfg_ack`` comes, and no other access, ``ABORT`` included,
+  can start until ``rst_cal_n``.
+* a ``SUM`` or ``REF`` access answers normally, because those windows ignore the clear.
+* an ``ARM`` completes without error, but its arm meets the clear in T + 2 and the clear wins.
+  The engine stays idle, ``arm_refused`` stays clear, and the burst never starts.
+* a ``STATUS`` read returns bit 0 set and bit 8 still clear.
+
+:doc:`integration` (Known defects of releases 1.0 to 1.3) gives how software avoids both cases
+on those releases.
 
 Resets
 ------

@@ -3,10 +3,10 @@ Releases
 
 Each release of ``jiangxi_cal`` is a commit with the fresh-clone sign-off run that it gave. From
 release 1.0 on the RTL and the testbench are frozen, and every later release is an ECO script on
-a copy of the database before it, with a sign-off configuration of its own. Release 1.3 changes
-the function, so its RTL, model, bench and case change is a patch applied to a copy of the
-sources in the build. ``make`` still
-rebuilds every earlier database, so each release can be compared with the one before it.
+a copy of the database before it, with a sign-off configuration of its own. Releases 1.3 and 1.4
+change the function, so each one's change of the RTL, model, bench and cases is a patch applied
+to a copy of the sources in the build, 1.4's after 1.3's. ``make`` still rebuilds every earlier
+database, so each release can be compared with the one before it.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +41,84 @@ rebuilds every earlier database, so each release can be compared with the one be
      - ``10_clamp_eco.odb``
      - ``signoff/jiangxi_cal_clamp_eco.toml``
      - ``STATUS`` bit 15 ``delay_clamped`` and ``ID`` version 2, a functional ECO
+   * - 1.4
+     - 795c23d
+     - R19
+     - ``11_window_eco.odb``
+     - ``signoff/jiangxi_cal_window_eco.toml``
+     - engine busy in a stream fault's cycle and ``ID`` version 3, a functional ECO
+
+Release 1.4
+-----------
+
+Release 1.4 fixes two defects of every earlier release at the register port, the ``FIT`` window
+hang and the lost ``ARM``. It keeps the engine busy in the cycle in which ``stream_fault`` is high
+and raises the ``ID`` version to 3 (:doc:`interface`, Accesses around a stream fault). An access
+that executes in that cycle is now handled as on any busy engine: a ``REF``, ``SUM`` or ``FIT``
+access completes with ``cfg_error`` and changes nothing, an ``ARM`` is refused with ``cfg_error``
+and sets ``STATUS.arm_refused``, and ``STATUS`` bit 0 reads 0. Everything else is as in 1.3: ports,
+pins, record formats, the latency of 30 cycles, the 4,096-cycle bound on the codes, every other
+register and the sequencing of the windows and the macros.
+
+The defects
+   The stream checker drops ``streaming`` and raises ``stream_fault`` in the cycle after it judges
+   an out-of-order beat, and the clear that the fault causes is registered in ``cal_regs`` and
+   reaches the engine one cycle later still. Up to 1.3 the idle condition
+   (``!stream_busy && !estimate_busy``) ignores the fault, so in the fault's cycle the engine can
+   read idle when no beat, drain or record is left in flight. A ``FIT`` read that executes there
+   opens the window, its request reaches ``cal_unwrap`` in the clear's cycle, and the clear
+   (``drop = arm || clear``) resets ``win_read_issued``, ``win_read_returned`` and ``win_fit_done``
+   in the cycle of the grant. No done pulse comes, ``cal_regs`` waits for it, and no other access,
+   ``ABORT`` included, can start until ``rst_cal_n``. The ``SUM`` and ``REF`` windows ignore the
+   clear and always reply. An ``ARM`` that executes in the same cycle is acknowledged without error,
+   and its ``arm`` meets the clear in the next cycle, which wins. The engine stays idle,
+   ``STATUS.arm_refused`` stays clear, and software sees a successful arm that never happened.
+   ``sim/fit_window_hang_tb.sv`` (``make window-hang``) found the hang on release 1.3 at the ports,
+   at 1 of 24 offsets of the faulty beat against the read.
+
+   Software avoids both on releases 1.0 to 1.3 by reading the ``FIT`` window or writing ``ARM``
+   only after ``STATUS`` has shown the engine idle, with no ``ARM`` since, or only while no beats
+   arrive, and by checking ``STATUS`` after every ``ARM`` (:doc:`integration`, Known defects of
+   releases 1.0 to 1.3).
+
+Why the idle condition
+   Resetting the ``FIT`` reply line with ``rst_cal_n`` alone brings the done pulse back, but the
+   clear also resets the macro enable of a grant in its cycle, so the reply would carry the word
+   of an earlier read with no error, which is worse than a hang. Refusing the access keeps the
+   rule that the windows answer only while the engine is idle, and software already retries a
+   refused access. The same change closes the lost ``ARM``.
+
+How the ECO works
+   ``eco/window_eco.patch`` holds the change of the RTL and the bench: the fault in the idle
+   condition of ``cal_regs``, ``ID`` version 3, and the bench's expectations and its run
+   ``window_fault``, which sweeps an ``ARM`` over every cycle around a fault. ``make window-copy``
+   applies it after ``eco/clamp_eco.patch`` to a copy under ``build/window`` and regenerates the
+   cases there, and ``make window-synth`` synthesizes the copy with the frozen recipe. ``make
+   window-eco`` then edits a copy of ``10_clamp_eco.odb`` by hand and writes
+   ``build/flow/11_window_eco.{odb,def,v,spef}`` with the scan chain report, which is 1.3's,
+   because the edit adds no register. The edit ANDs the inverted ``stream_fault`` into the idle
+   condition with an AND2 beside each gate in which synthesis formed that condition (two gates,
+   one for the windows, the read data and the error, one for the arm). Version 3 sets read bit 8 again,
+   so the ID select goes back to the input of bit 8's OA211 that 1.3 tied to
+   ``eco_clamp_rdata8_high``, and that tie cell, which then drives nothing, is removed. Before any
+   edit the ECO times, at SS, every endpoint behind the chosen input of each idle gate, ``response_rdata[8]``
+   and every other endpoint of the ID select, because bit 8 does not lie behind the idle net. As
+   for 1.3, only the nets whose pins change are routed again, both modes are timed at SS and FF on
+   a fresh extraction, and a setup miss under 5 ps goes back to the faster flavour of 1.1 in place.
+   The sign-off configuration proves the edit against the patched copy, runs the patched bench on
+   the patched RTL and on the 1.4 netlist, names the removed tie cell under the frozen check's
+   except with its reason, and counts it in the goals.
+
+What changed
+   Two AND2 cells were added beside the two idle gates, the tie cell was removed and three start
+   cells got a new input net, with no start cell moved or resized. Seven nets were routed again,
+   and no path needed mending. Setup at SS went from +5.48 to +5.88 ps, hold at FF stayed at
+   +10.00 ps, power went from 64.70212 to 64.70211 mW and leakage stayed at 1.17788 mW. ``make
+   window-hang`` on the 1.4 copy passed with no offset hanging, and the bench run
+   ``window_fault`` passed on the patched RTL and in the gate-level runs on the 1.4 netlist. Run
+   R19 built it from a fresh clone at commit 795c23d and ended ``SIGNOFF PASS
+   jiangxi_cal_window_eco: 29 passed``, with 1.0 to 1.3 signed off as in R18
+   (``runs/r19_window_eco.rst``).
 
 Release 1.3
 -----------

@@ -427,6 +427,14 @@ so ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay as released. Ports, pins, r
 the latency of 30 cycles, the 4,096-cycle bound on the codes and every other register are
 unchanged. Databases of earlier releases read ``ID`` version 1 and have no bit 15.
 
+Release 1.4 changes the RTL again, in the idle condition alone, and raises the ``ID`` version to
+3. Up to 1.3 the engine counted as idle in the cycle in which a stream fault is raised, one cycle
+before the fault's clear reaches the engine, so a ``FIT`` window read that executed there could
+hang the register port and an ``ARM`` there was lost (:doc:`interface`, Accesses around a stream
+fault). From 1.4 the engine is busy in that cycle and such an access is refused. The change is a
+second patch, applied after that of 1.3 to a copy in the build, and an ECO on the routed database
+of release 1.3. Everything else is as in 1.3.
+
 Clocking and resets
 -------------------
 

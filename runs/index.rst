@@ -3,11 +3,12 @@ Runs
 
 One row per run that decided something. Slack is at SS in ``func`` (hold at FF) from the flow's
 own estimate at the stage reached, not from sign-off extraction, except where a row says sign-off.
-``signoff.csv`` holds the main figures of runs R17 and R18 (equal), the release runs of 1.3, for the four sign-off
+``signoff.csv`` holds the main figures of run R19, the release run of 1.4, for the five sign-off
 configurations (``jiangxi_cal`` on the 1.0 database, ``jiangxi_cal_hold_eco`` on the hold ECO's,
-``jiangxi_cal_leakage_eco`` on the leakage ECO's, ``jiangxi_cal_clamp_eco`` on the clamp ECO's),
-written by ``signoff run --record``, and ``stage_manifest.tsv`` the content hash of each of its
-stages, written by ``make stage-manifest``. The stage run times
+``jiangxi_cal_leakage_eco`` on the leakage ECO's, ``jiangxi_cal_clamp_eco`` on the clamp ECO's,
+``jiangxi_cal_window_eco`` on the window ECO's), written by ``signoff run --record``, and
+``stage_manifest.tsv`` the content hash of each of its stages, written by ``make
+stage-manifest``. The rows of the first four are those of R17 and R18 too. The stage run times
 and peak memory of the fresh-clone runs are in their record. Area is standard-cell area with
 the macros, as the flow reports it.
 
@@ -275,3 +276,21 @@ the macros, as the flow reports it.
      - 0
      - 0
      - 49,715, 49,720, 49,720, 49,737 cells
+   * - :doc:`r19_window_eco` (R19, 1.0 to 1.3 rebuilt)
+     - 795c23d
+     - fresh clone, ``make signoff``, SIGNOFF PASS on all five, every stage up to ``10_clamp_eco`` as R18's
+     - +7.07, +7.07, +6.94, +5.48 (sign-off)
+     - 0
+     - +2.41, +10.02, +10.00, +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,715, 49,720, 49,720, 49,737 cells
+   * - :doc:`r19_window_eco` (R19, release 1.4)
+     - 795c23d
+     - window ECO, SIGNOFF PASS (``jiangxi_cal_window_eco``)
+     - +5.88 (sign-off)
+     - 0
+     - +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,738 cells

@@ -79,3 +79,23 @@ jiangxi_cal_leakage_eco,setup_slack_ns,0.00694
 jiangxi_cal_leakage_eco,synth_cells,46882
 jiangxi_cal_leakage_eco,timed_endpoints,38966
 jiangxi_cal_leakage_eco,wire_length_um,340462
+jiangxi_cal_window_eco,bench_code_cycles,1036
+jiangxi_cal_window_eco,bench_cycles,315772
+jiangxi_cal_window_eco,bench_latency_cycles,30
+jiangxi_cal_window_eco,bench_load_pct,80.5
+jiangxi_cal_window_eco,bench_stream_end_ns,246376
+jiangxi_cal_window_eco,bench_stream_start_ns,179693
+jiangxi_cal_window_eco,bench_subcarriers_per_cycle,2
+jiangxi_cal_window_eco,cell_area_um2,8015.28
+jiangxi_cal_window_eco,core_area_um2,33135.1
+jiangxi_cal_window_eco,die_area_um2,34012.2
+jiangxi_cal_window_eco,excepted_endpoints,360
+jiangxi_cal_window_eco,exceptions,14
+jiangxi_cal_window_eco,hold_slack_ns,0.01
+jiangxi_cal_window_eco,max_delays_ns,0.8
+jiangxi_cal_window_eco,period_ns,0.8138
+jiangxi_cal_window_eco,power_mw,64.7021
+jiangxi_cal_window_eco,setup_slack_ns,0.005881
+jiangxi_cal_window_eco,synth_cells,46131
+jiangxi_cal_window_eco,timed_endpoints,38982
+jiangxi_cal_window_eco,wire_length_um,340598
