@@ -242,11 +242,11 @@ no mend. The new stage took 15.5 minutes and 12.3 GB.
 The goals of 1.4 are met: setup +5.88 ps and hold +10.00 ps (at least 5 ps each), 2 cells added
 (at most 2), 1 removed (at most 1) and power 64.70211 mW (at most 64.7022). The frozen check kept
 pins, outline, placement and clock tree with the tie cell as its one exception, and counted 7 nets
-rerouted. ``signoff run --release`` on R19's build ended ``SIGNOFF PASS jiangxi_cal: 29 passed``
-and 30 passed on ``jiangxi_cal_hold_eco`` and ``jiangxi_cal_leakage_eco``, with every record check
-agreeing with ``runs/signoff.csv`` (22 of 22 items). The release runs of the clamp and window
-configurations had not ended when this record was first written. ``signoff lock`` passes with
-``tb/`` unchanged.
+rerouted. ``signoff run --release`` on R19's build, at commit 795c23d with R19's
+``runs/signoff.csv``, ended ``SIGNOFF PASS jiangxi_cal: 29 passed`` and ``30 passed`` on each of
+``jiangxi_cal_hold_eco``, ``jiangxi_cal_leakage_eco``, ``jiangxi_cal_clamp_eco`` and
+``jiangxi_cal_window_eco``, with every record check agreeing with ``runs/signoff.csv`` (22 of 22
+items). ``signoff lock`` passes with ``tb/`` unchanged.
 
 The project's own checks passed on the 1.4 database and netlist: views read back (``CHECK VIEWS
 PASS``), scan shift through all eight chains against the chain report of 1.3, which the ECO

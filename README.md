@@ -27,9 +27,8 @@ the database before it, `signoff run` on all five, the views and the project's o
 window ECO's database. All 47 steps passed. `signoff run` ended `SIGNOFF PASS` on every
 configuration: `jiangxi_cal` 28 passed, and `jiangxi_cal_hold_eco`, `jiangxi_cal_leakage_eco`,
 `jiangxi_cal_clamp_eco` and `jiangxi_cal_window_eco` 29 passed each. `signoff run --release` on R19's build ended `SIGNOFF PASS jiangxi_cal: 29 passed` and 30 passed on
-`jiangxi_cal_hold_eco` and `jiangxi_cal_leakage_eco`, every record check agreeing with
-`runs/signoff.csv` (22 of 22 items). The release runs of `jiangxi_cal_clamp_eco` and
-`jiangxi_cal_window_eco` had not ended at this commit.
+each of the four ECO configurations, every record check agreeing with `runs/signoff.csv` (22 of
+22 items).
 `signoff lock` passes with `tb/` unchanged. Every stage up to `10_clamp_eco` has R18's hash
 (`make stage-manifest-check` in the run), so releases 1.0 to 1.3 and their figures are those of
 R17 and R18.
