@@ -222,9 +222,9 @@ simulation, block figures, latency on the routed netlist), the integration figur
 pictures, the `FIT` window test on the 1.4 copy, the proofs, the check of the stages against the
 committed manifest and the stage times. Each step runs even when an earlier one failed, and the last line
 counts them. With `RECORD=1` it renews `runs/signoff.csv` and `runs/stage_manifest.tsv`. It took
-124 minutes on 8 threads and up to 12.3 GB in run R18:
+160 minutes on 8 threads and up to 12.4 GB in run R19:
 
-    make signoff THREADS=8 RECORD=1 RUN_NAME=R18
+    make signoff THREADS=8 RECORD=1 RUN_NAME=R19
 
 `make window-hang` builds and runs the `FIT` window test on `rtl/`, where it fails as the known
 defect of releases 1.0 to 1.3; `WINDOW_RTL=build/window/rtl` runs it on the 1.4 copy, where it
