@@ -128,7 +128,8 @@ The stream is checked as follows.
 
 * An engine that is not armed ignores every beat.
 * An armed engine ignores beats until one arrives with chain 0, symbol 0 and index 0. That beat
-  starts the burst.
+  starts the burst. The first beat that an ``ARM`` executed in cycle E can take is the one on
+  ``fft_*`` in E + 1.
 * From then on, every beat must be exactly the next beat of the order above. A beat with another
   chain, symbol or index (a missing, repeated or extra symbol, another chain inside a symbol, an
   index out of order or odd) is a stream fault. The fault aborts the burst as an ``ABORT``
@@ -209,7 +210,8 @@ Code record, type ``10``, one per served element per chain, after the chain's su
 Order of records:
 
 * Estimate records of one subband leave in drain order: elements ``ELEM_BASE``,
-  ``ELEM_BASE + 1`` ... ``ELEM_BASE + CONTEXTS - 1`` (mod 32), at most one every two cycles.
+  ``ELEM_BASE + 1`` ... ``ELEM_BASE + CONTEXTS - 1`` (mod 32). Estimate record i of a subband,
+  in drain order, leaves 30 + 2i cycles after the subband's last beat.
   Subbands of a chain leave in order 0 to 7, and chains in order 0 to 3.
 * Code records of one chain leave in the same element order, and chains in order 0 to 3.
 * Estimate records take priority. The relative order of estimate and code records is free, and
@@ -245,7 +247,8 @@ map below does not list, completes with ``cfg_error`` high, read data zero and n
 zero without error. A write to a read-only register or window returns ``cfg_error``.
 
 An access takes some tens of ``clk_cal`` cycles end to end, most of it in the two
-synchronizers of each direction. It never waits for the stream.
+synchronizers of each direction. Without a reset in the way, ``cfg_ack`` rises within 8
+``clk_cfg`` cycles after ``cfg_req``. It never waits for the stream.
 
 Register map
 ~~~~~~~~~~~~
@@ -420,8 +423,9 @@ burst in the same way, and no record is on ``est_*`` from the fourth ``clk_cal``
 words keep whatever was last written. A write with both ``ARM`` and ``ABORT`` set acts as an
 abort alone and returns no error.
 
-A burst is complete when its last code record has left. ``BURSTS`` then counts up and the engine
-becomes idle.
+A burst is complete when its last code record has left. ``BURSTS`` then counts up. The engine
+becomes idle once the burst's last beat has also arrived, and a stream fault in the beats after
+the last code record still sets ``stream_fault``.
 
 Memory windows answer only while the engine is idle. At any other time an access to
 ``REF``, ``SUM`` or ``FIT`` completes with ``cfg_error`` and changes nothing. Because the
@@ -489,12 +493,12 @@ a write of 1 to ``STATUS`` bit 8 that executes in T + 1 leaves the bit set, beca
 wins over its clear.
 
 In T + 1 and T + 2 the engine is busy only through work that the burst left in flight. An in-band
-beat within three cycles before the faulty beat is still in the context pipeline in T + 1 (within
-two cycles, also in T + 2), and so is any drain or record that has not left. Within a subband,
-with beats back to back, T + 1 and T + 2 are therefore busy in every release. A fault that
-follows a gap of three or more cycles without an in-band beat, or that falls in the lead-in or
-tail outside the subbands, with no drain or record in flight, finds no other work there. T + 2
-is then idle, and so is T + 1 in releases 1.0 to 1.3.
+beat of served elements within three cycles before the faulty beat is still in the context pipeline
+in T + 1 (within two cycles, also in T + 2), and so is any drain or record that has not left.
+Within a subband, with beats back to back, T + 1 and T + 2 are therefore busy in every release. A
+fault that follows a gap of three or more cycles without an in-band beat, or that falls in the
+lead-in or tail outside the subbands, with no drain or record in flight, finds no other work there.
+T + 2 is then idle, and so is T + 1 in releases 1.0 to 1.3.
 
 Software sees a refusal in T or T + 1 as it sees any refusal from a busy engine, and retries.
 By the time the retry executes, tens of cycles later, the clear has emptied the engine and the
@@ -519,7 +523,7 @@ Resets
 
 Each reset is an asynchronous input that enters a two-flop synchronizer in its own clock
 domain. The logic behind the synchronizer resets synchronously, so each clock must run while its
-reset is low.
+reset is low. ``clk_cfg`` may stop while ``cfg_req`` and ``cfg_ack`` are low.
 
 .. list-table::
    :header-rows: 1
