@@ -269,6 +269,49 @@ $(WINDOW_ECO).odb: $(WINDOW_ECO).key | $(CLAMP_ECO).odb
 $(FLOW_DIR)/jiangxi_cal_window_eco.gds: $(WINDOW_ECO).odb $(FLOW_DIR)/klayout.lyt
 	$(call stream,$(WINDOW_ECO).def,12_window_eco_gds)
 
+# Release 1.5: rst_cfg_n holds off the bridge's clk_cal half, a functional ECO
+# on the 1.4 database (11_window_eco.odb). Its patch applies after the clamp and
+# window patches to a copy under build/bridge, where the cases are regenerated
+# with the patched model.
+BRIDGE_DIR ?= build/bridge
+BRIDGE_PATCH = eco/bridge_eco.patch
+BRIDGE_ECO = $(FLOW_DIR)/12_bridge_eco
+WINDOW_CHAINS = $(FLOW_DIR)/11_window_eco_chains.txt
+.PHONY: bridge-copy bridge-synth bridge-eco bridge-eco-gds
+bridge-copy: $(BRIDGE_DIR)/patched
+bridge-synth: $(BRIDGE_DIR)/synth.v
+bridge-eco: $(BRIDGE_ECO).odb
+bridge-eco-gds: $(FLOW_DIR)/jiangxi_cal_bridge_eco.gds
+
+$(BRIDGE_DIR)/patched: $(CLAMP_PATCH) $(WINDOW_PATCH) $(BRIDGE_PATCH) $(shell find rtl model tb tests -type f -not -name '*.pyc')
+	rm -rf $(BRIDGE_DIR)/rtl $(BRIDGE_DIR)/model $(BRIDGE_DIR)/tb $(BRIDGE_DIR)/tests $@
+	mkdir -p $(BRIDGE_DIR)
+	cp -r rtl model tb tests $(BRIDGE_DIR)/
+	rm -rf $(BRIDGE_DIR)/model/__pycache__
+	patch -p1 -d $(BRIDGE_DIR) --no-backup-if-mismatch < $(CLAMP_PATCH)
+	patch -p1 -d $(BRIDGE_DIR) --no-backup-if-mismatch < $(WINDOW_PATCH)
+	patch -p1 -d $(BRIDGE_DIR) --no-backup-if-mismatch < $(BRIDGE_PATCH)
+	python3 $(BRIDGE_DIR)/tests/gen_cases.py --out $(BRIDGE_DIR)/tests/cases > $(BRIDGE_DIR)/cases.log
+	python3 -m unittest $(BRIDGE_DIR)/model/test_cal_model.py 2>&1 | tail -3
+	touch $@
+
+$(BRIDGE_DIR)/synth.v: $(BRIDGE_DIR)/patched flow/libraries.tcl flow/synth.tcl
+	@mkdir -p $(BRIDGE_DIR)/reports
+	FLOW_DIR=$(BRIDGE_DIR) REPORT_DIR=$(BRIDGE_DIR)/reports SYNTH_NETLIST=$@ \
+		SYNTH_RTL="$(sort $(wildcard $(BRIDGE_DIR)/rtl/*.v))" yosys -c flow/synth.tcl -q -l $(BRIDGE_DIR)/synth.log
+
+$(BRIDGE_ECO).key: $(WINDOW_ECO).key FORCE
+	$(call stage_key,$(TIMED) $(SDC_SHIFT) flow/final_report.tcl eco/eco_common.tcl eco/bridge_eco.tcl,$(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET),$<)
+
+$(BRIDGE_ECO).odb: $(BRIDGE_ECO).key | $(WINDOW_ECO).odb
+	ECO_START=$(WINDOW_ECO).odb ECO_FAST=$(HOLD_ECO).odb ECO_OUT=$(notdir $(BRIDGE_ECO)) \
+		ECO_CHAINS_IN=$(WINDOW_CHAINS) ECO_CHAINS_OUT=$(FLOW_DIR)/12_bridge_eco_chains.txt \
+		$(MEASURE) $(LOG_DIR)/12_bridge_eco.time \
+		$(OPENROAD) eco/bridge_eco.tcl 2>&1 | tee $(LOG_DIR)/12_bridge_eco.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/jiangxi_cal_bridge_eco.gds: $(BRIDGE_ECO).odb $(FLOW_DIR)/klayout.lyt
+	$(call stream,$(BRIDGE_ECO).def,13_bridge_eco_gds)
+
 # the flow's final figures against a sign-off run's, as a table
 SIGNOFF_RUN ?= build/signoff/full
 .PHONY: flow-vs-signoff flow-vs-signoff-hold-eco parasitics-gap
@@ -333,6 +376,20 @@ hold-groups-window-eco: $(WINDOW_ECO).odb
 	python3 scripts/hold_groups.py --before $(CLAMP_LAST) --after $(WINDOW_LAST) --setup-threshold 20 \
 		--added $(REPORT_DIR)/window_eco/added.txt > $(REPORT_DIR)/hold_groups_window_eco.rst
 
+# the same for the bridge ECO, with the window ECO's last measurement as before
+SIGNOFF_BRIDGE_ECO ?= build/signoff/bridge_eco
+BRIDGE_LAST = $(REPORT_DIR)/$$(cat $(REPORT_DIR)/bridge_eco/last_measure)
+.PHONY: flow-vs-signoff-bridge-eco endpoints-vs-signoff-bridge-eco hold-groups-bridge-eco
+flow-vs-signoff-bridge-eco: $(BRIDGE_ECO).odb
+	python3 scripts/flow_vs_signoff.py $(BRIDGE_LAST) $(SIGNOFF_BRIDGE_ECO) $(REPORT_DIR)/flow_vs_signoff_bridge_eco.rst
+endpoints-vs-signoff-bridge-eco: $(BRIDGE_ECO).odb
+	python3 scripts/endpoint_compare.py --flow $(BRIDGE_LAST) --signoff $(SIGNOFF_BRIDGE_ECO) \
+		> $(REPORT_DIR)/endpoints_vs_signoff_bridge_eco.rst
+hold-groups-bridge-eco: $(BRIDGE_ECO).odb
+	awk -F'\t' '$$1 == "added" { print $$2 }' $(REPORT_DIR)/bridge_eco/cells.txt > $(REPORT_DIR)/bridge_eco/added.txt
+	python3 scripts/hold_groups.py --before $(WINDOW_LAST) --after $(BRIDGE_LAST) --setup-threshold 20 \
+		--added $(REPORT_DIR)/bridge_eco/added.txt > $(REPORT_DIR)/hold_groups_bridge_eco.rst
+
 # the run record's tables of the clamp ECO, from its reports and both sign-off runs
 CLAMP_TABLES_RUN ?= at commit $(shell git describe --always --dirty)
 CLAMP_TABLES ?= $(REPORT_DIR)/clamp_tables.rst
@@ -355,7 +412,7 @@ parasitics-gap: $(FLOW_DIR)/06_route.odb
 # Content hash of every stage, from the DEF and netlist that OpenROAD writes of
 # its database, and the check of a build against it. Neither target builds a
 # missing stage, so a missing database fails the script instead.
-MANIFEST_STAGES ?= synth 02_floorplan 03_pdn 04_place 05_cts 06_groute 06_route 06_eco 07_final 08_hold_eco 09_leakage_eco 10_clamp_eco 11_window_eco
+MANIFEST_STAGES ?= synth 02_floorplan 03_pdn 04_place 05_cts 06_groute 06_route 06_eco 07_final 08_hold_eco 09_leakage_eco 10_clamp_eco 11_window_eco 12_bridge_eco
 MANIFEST ?= runs/stage_manifest.tsv
 MANIFEST_WORK ?= $(REPORT_DIR)/manifest
 .PHONY: stage-manifest stage-manifest-check
@@ -493,18 +550,27 @@ window-zoom: $(WINDOW_ECO).odb
 		openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/window_zoom.boxes $(REPORT_DIR)/window_zoom.png zoom
 
+# the same for the bridge ECO's cells and the start cells whose inputs it rewired
+.PHONY: bridge-zoom
+bridge-zoom: $(BRIDGE_ECO).odb
+	awk -F'\t' '$$1 == "added" || $$1 == "rewired" { print $$2 }' $(REPORT_DIR)/bridge_eco/cells.txt > $(REPORT_DIR)/bridge_zoom.names
+	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/bridge_zoom.boxes IMAGE_HIGHLIGHT=$(REPORT_DIR)/bridge_zoom.names \
+		openroad -exit -no_init flow/layout_boxes.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_image.py $(REPORT_DIR)/bridge_zoom.boxes $(REPORT_DIR)/bridge_zoom.png zoom
+
 # the project's own checks of the routed block
 BLOCK_DB ?= $(FLOW_DIR)/07_final.odb
 SCAN_NETLIST ?= $(FLOW_DIR)/07_final.v
 LATENCY_NETLIST ?= $(FLOW_DIR)/07_final.v
 DESIGN_FILE ?= design.json
 FOURSTATE_BENCH ?= tb/fourstate_tb.v
+FOURSTATE_NETLIST ?= $(FLOW_DIR)/07_final.v
 .PHONY: scan-shift fourstate block-figures netlist-latency
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_REPORT) build/scan_shift/final
 
 fourstate:
-	scripts/fourstate.sh --design $(DESIGN_FILE) --bench $(FOURSTATE_BENCH)
+	scripts/fourstate.sh --netlist $(FOURSTATE_NETLIST) --bench $(FOURSTATE_BENCH)
 
 block-figures: $(BLOCK_DB)
 	@mkdir -p build/block_figures

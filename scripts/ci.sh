@@ -14,11 +14,12 @@ step model python3 -m unittest model/test_cal_model.py
 regenerated=build/ci/cases
 step cases bash -c "rm -rf $regenerated && python3 tests/gen_cases.py --out $regenerated >/dev/null && diff -r -q -x README.rst tests/cases $regenerated"
 
-# the ECO configurations of releases 1.1 to 1.4 read
+# the ECO configurations of releases 1.1 to 1.5 read
 step validate-hold-eco signoff validate signoff/jiangxi_cal_hold_eco.toml
 step validate-leakage-eco signoff validate signoff/jiangxi_cal_leakage_eco.toml
 step validate-clamp-eco signoff validate signoff/jiangxi_cal_clamp_eco.toml
 step validate-window-eco signoff validate signoff/jiangxi_cal_window_eco.toml
+step validate-bridge-eco signoff validate signoff/jiangxi_cal_bridge_eco.toml
 
 # sources, bench, coverage and mutants
 step function signoff run signoff/jiangxi_cal.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
@@ -32,6 +33,11 @@ step clamp-bench signoff run signoff/jiangxi_cal_clamp_eco.toml --only design,be
 # on its RTL
 step window-copy make window-copy
 step window-bench signoff run signoff/jiangxi_cal_window_eco.toml --only design,bench -j "$THREADS" --out build/signoff/ci-window-bench
+
+# release 1.5: all three patches apply in order, and the third copy's bench
+# passes on its RTL
+step bridge-copy make bridge-copy
+step bridge-bench signoff run signoff/jiangxi_cal_bridge_eco.toml --only design,bench -j "$THREADS" --out build/signoff/ci-bridge-bench
 
 # the flow through global placement, then its placed database
 step place make place THREADS="$THREADS"

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Full sign-off of release 1.4: the 1.0 flow to GDS, the hold, leakage,
-# delay-clamp and window ECOs on top of it, every check of signoff on all five
-# databases, then the views and the project's own scripts on the window ECO's
-# database. Each step runs even when an earlier one failed, and the last line
-# counts them.
+# Full sign-off of release 1.5: the 1.0 flow to GDS, the hold, leakage,
+# delay-clamp, window and bridge ECOs on top of it, every check of signoff on all
+# six databases, then the views and the project's own scripts on the bridge
+# ECO's database. Each step runs even when an earlier one failed, and the last
+# line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,20 +14,21 @@ RUN_NAME=${RUN_NAME:-}
 LABEL=${RUN_NAME:-at commit $(git describe --always --dirty)}
 source scripts/steps.sh
 
-ECO=build/flow/11_window_eco
-ECO_SIGNOFF=build/signoff/window_eco
-ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_window_eco.gds)
+ECO=build/flow/12_bridge_eco
+ECO_SIGNOFF=build/signoff/bridge_eco
+ECO_VIEWS=(VIEW_DB=$ECO.odb VIEW_GDS=build/flow/jiangxi_cal_bridge_eco.gds)
 ECO_REPORTS=(RISK_DB=$ECO.odb RISK_SPEF_DIR=$ECO_SIGNOFF/parasitics)
 # the patched design, its four-state bench and the ECO's own chain report
-ECO_CHECKS=(DESIGN_FILE=eco/window_design.json FOURSTATE_BENCH=build/window/tb/fourstate_tb.v
-    SCAN_REPORT=build/flow/11_window_eco_chains.txt)
+ECO_CHECKS=(DESIGN_FILE=eco/bridge_design.json FOURSTATE_BENCH=build/bridge/tb/fourstate_tb.v
+    FOURSTATE_NETLIST=$ECO.v SCAN_REPORT=build/flow/12_bridge_eco_chains.txt)
 
 record=()
 [ "$RECORD" = 1 ] && record=(--record)
 
 # Sign-off of the earlier releases runs in the background on half the threads
-# while the next ECO runs. Its step is counted once it has ended, and its own
-# time is in signoff-NAME-background.time.
+# while the next ECO runs, at most two at a time, since each takes up to 8 GB.
+# Its step is counted once it has ended, and its own time is in
+# signoff-NAME-background.time.
 half=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 mkdir -p build/step_times
 background_signoff() {
@@ -73,21 +74,30 @@ clamp_eco_pid=$!
 step window-copy make window-copy
 step window-synth make window-synth
 step window-eco make window-eco-gds THREADS="$THREADS"
+wait "$leakage_eco_pid"
+step signoff-leakage-eco bash -c 'background_result leakage_eco'
+background_signoff window_eco signoff/jiangxi_cal_window_eco.toml
+window_eco_pid=$!
 
-# every check of the window ECO's database, both modes, SS, TT and FF
-step signoff-window-eco signoff run signoff/jiangxi_cal_window_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
+# release 1.5: the third patched copy, its synthesis, the bridge ECO and its stream
+step bridge-copy make bridge-copy
+step bridge-synth make bridge-synth
+step bridge-eco make bridge-eco-gds THREADS="$THREADS"
+
+# every check of the bridge ECO's database, both modes, SS, TT and FF
+step signoff-bridge-eco signoff run signoff/jiangxi_cal_bridge_eco.toml -j "$THREADS" "${record[@]}" --out "$ECO_SIGNOFF"
 
 # The proofs take about 20 minutes on 4 threads, so they run beside the
 # reports below and are counted at the end.
 ( /usr/bin/time -f '%e %M' -o build/step_times/mutant-proofs-background.time \
     make mutant-proofs > build/mutant_proofs.log 2>&1; echo $? > build/mutant_proofs.rc ) &
 proofs_pid=$!
-wait "$leakage_eco_pid"
-step signoff-leakage-eco bash -c 'background_result leakage_eco'
 wait "$clamp_eco_pid"
 step signoff-clamp-eco bash -c 'background_result clamp_eco'
+wait "$window_eco_pid"
+step signoff-window-eco bash -c 'background_result window_eco'
 
-# hand-off views from the window ECO's database
+# hand-off views from the bridge ECO's database
 step views make views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 step check-views make check-views THREADS="$THREADS" "${ECO_VIEWS[@]}"
 
@@ -106,27 +116,37 @@ step hold-groups-clamp-eco make hold-groups-clamp-eco
 step flow-vs-signoff-window-eco make flow-vs-signoff-window-eco
 step endpoints-vs-signoff-window-eco make endpoints-vs-signoff-window-eco
 step hold-groups-window-eco make hold-groups-window-eco
+step flow-vs-signoff-bridge-eco make flow-vs-signoff-bridge-eco
+step endpoints-vs-signoff-bridge-eco make endpoints-vs-signoff-bridge-eco
+step hold-groups-bridge-eco make hold-groups-bridge-eco
 step risk-paths make risk-paths "${ECO_REPORTS[@]}"
-# the leaves that gained a register in 1.3, on 1.2 and on 1.4
+# the leaves that gained a register in 1.3, on 1.2 and on 1.5
 LEAVES=CLOCK_LEAVES=build/flow/reports/clamp_eco/leaves.txt
 step clock-report-leakage-eco make clock-report RISK_DB=build/flow/09_leakage_eco.odb \
     RISK_SPEF_DIR=build/signoff/leakage_eco/parasitics RISK_DIR=build/risk_paths_leakage_eco "$LEAVES"
 step clock-report make clock-report "${ECO_REPORTS[@]}" "$LEAVES"
 step liberty-compare make liberty-compare THREADS="$THREADS" "${ECO_VIEWS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 
-# the project's own checks on the window ECO's block
+# the project's own checks on the bridge ECO's block
 step scan-shift make scan-shift SCAN_NETLIST=$ECO.v "${ECO_CHECKS[@]}"
 step fourstate make fourstate "${ECO_CHECKS[@]}"
+# The routed netlist of 1.4 must fail the same check on unknown control outputs,
+# from the bridge defect that 1.5 removes.
+step fourstate-window-fails bash -c 'FOURSTATE_OUT=build/fourstate_window make fourstate \
+    FOURSTATE_NETLIST=build/flow/11_window_eco.v FOURSTATE_BENCH=build/window/tb/fourstate_tb.v > build/fourstate_window.log 2>&1
+    cat build/fourstate_window.log
+    grep -q "^FOURSTATE unknown at" build/fourstate_window.log && [ "$(grep -c "^FOURSTATE FAIL$" build/fourstate_window.log)" = 1 ]'
 step block-figures make block-figures BLOCK_DB=$ECO.odb
 step netlist-latency make netlist-latency LATENCY_NETLIST=$ECO.v "${ECO_CHECKS[@]}"
 step integration-figures make integration-figures "${ECO_VIEWS[@]}" "${ECO_CHECKS[@]}" SIGNOFF_OUT="$ECO_SIGNOFF" FIGURES_RUN="$LABEL"
 step image make image CHECK_DB=$ECO.odb
 step clamp-zoom make clamp-zoom
 step window-zoom make window-zoom
+step bridge-zoom make bridge-zoom
 
-# the FIT window read against a stream fault's clear, on the 1.4 copy, and the
+# the FIT window read against a stream fault's clear, on the 1.5 copy, and the
 # proofs of the window replies and of the mutation survivors
-step window-hang make window-hang WINDOW_RTL=build/window/rtl
+step window-hang make window-hang WINDOW_RTL=build/bridge/rtl
 wait "$proofs_pid"
 step mutant-proofs bash -c 'cat build/mutant_proofs.log; exit "$(cat build/mutant_proofs.rc)"'
 

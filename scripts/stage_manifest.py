@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 FLOW_ORDER = ["synth", "02_floorplan", "03_pdn", "04_place", "05_cts", "06_groute", "06_route", "06_eco",
-              "07_final", "08_hold_eco", "09_leakage_eco", "10_clamp_eco", "11_window_eco"]
+              "07_final", "08_hold_eco", "09_leakage_eco", "10_clamp_eco", "11_window_eco", "12_bridge_eco"]
 SESSION_SCRIPT = pathlib.Path(__file__).with_suffix(".tcl")
 SESSION_TIMEOUT = 1800
 PARALLEL_SESSIONS = 3
