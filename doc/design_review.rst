@@ -264,3 +264,30 @@ check that covers each. Run R19 made those checks, with the results given in the
        still busy. The control step fails on the 1.3 copy.
      - ``make mutant-proofs``: 51 of 51 tasks as expected in R19, with the control step's
        counterexample on the 1.3 copy (``request_quiet`` fails at step 4)
+   * - DR-21
+     - Both resets at their minimum lengths, falling together just after a master has raised
+       ``cfg_req`` for an ``ARM``: the ``clk_cal`` half leaves its 8-cycle reset about 8.1 ns
+       after the fall, while the port half clears its request level only at the third
+       ``clk_cfg`` edge (10 to 15 ns). The ``clk_cal`` half finds the level high and executes the
+       held words, and ``STATUS`` reads 0x0000_0002 after both resets. A write of ``PILOTS`` or
+       ``FLIP_DATA`` in flight keeps its value in the same way, also when ``rst_cal_n`` falls up
+       to 8 cycles after ``rst_cfg_n`` or one ``clk_cfg`` cycle before it. At power-up the unreset
+       level and held words execute as whatever access they decode to.
+     - breaks function in the required reset tests
+     - ``rst_cfg_n`` enters a further ``cal_sync`` on ``clk_cal``, and the ``clk_cal`` half
+       starts no access while it is low. The hold-off rises two ``clk_cal`` cycles after the
+       fall, before the ``clk_cal`` half can leave its reset, and falls two cycles after
+       ``rst_cfg_n`` rises, after the port half has cleared its request. Release 1.5, a
+       functional ECO on the 1.4 database.
+     - bench run ``reset_both``: both resets swept over every ``clk_cal`` cycle of an ``ARM``, a
+       setting write and a ``FLIP_DATA`` write, falling together and overlapping. It fails on
+       the 1.4 RTL and passes on the 1.5 copy and in the gate-level runs on the 1.5 netlist
+   * - DR-22
+     - The four-state simulation compiled the bench with the RTL. An unknown ``if`` condition
+       takes the ``else`` branch in Icarus, so an unknown register write enable left every
+       register at its reset value, and the run passed on release 1.4 although the hardware
+       goes unknown after both resets at their minimum lengths (DR-21).
+     - weakens a required check
+     - The four-state bench runs on the routed netlist of the release with the kit's cell
+       models and the project's SRAM models, where the unknown condition reaches the flops.
+     - ``make fourstate`` on the routed netlists: fails on 1.4 and passes on 1.5

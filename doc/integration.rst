@@ -8,28 +8,30 @@ after each subband's last beat. This page gives the team that places it everythi
 hand-off views do not say by themselves. Its ports and registers are specified in
 :doc:`interface`.
 
-Release 1.4 is the database of release 1.3 with the functional ECO of ``eco/window_eco.tcl``,
-which keeps the engine busy in the cycle in which a stream fault is raised and raises the ``ID``
-version to 3. It adds no register, and the ports, pins and budgets are those of every earlier
-release. The figures come from run R19. They are written by
-``make integration-figures`` into ``integration_figures.inc``, which this page includes, so the
-tables below are generated and must not be edited by hand. Releases 1.0 to 1.3 have two defects
-at the register port that software must avoid (Known defects of releases 1.0 to 1.3).
+Release 1.5 is the database of release 1.4 with the functional ECO of ``eco/bridge_eco.tcl``,
+which adds a synchronizer of ``rst_cfg_n`` on ``clk_cal`` and keeps the bridge's ``clk_cal``
+half from starting an access while it is low. The ports, pins, budgets and the ``ID`` are those
+of release 1.4. The figures come from run R20. They are written by ``make integration-figures``
+into ``integration_figures.inc``, which this page includes, so the tables below are generated and
+must not be edited by hand. Releases 1.0 to 1.3 have two defects at the register port that
+software must avoid (Known defects of releases 1.0 to 1.3), and releases 1.0 to 1.4 one in the
+reset sequence that the chip must avoid (Known defect of releases 1.0 to 1.4).
 
 Hand-off views
 --------------
 
 ``make views`` writes every view from a routed database, one OpenROAD session a view, corner or
-mode, into ``build/flow/views/``. For release 1.4 they come from the window ECO's database
-(``VIEW_DB=build/flow/11_window_eco.odb``), and the GDS is the stream of ``make
-window-eco-gds``. Release 1.3's views came from ``10_clamp_eco.odb`` in the same way.
+mode, into ``build/flow/views/``. For release 1.5 they come from the bridge ECO's database
+(``VIEW_DB=build/flow/12_bridge_eco.odb``), and the GDS is the stream of ``make
+bridge-eco-gds``. The views of releases 1.3 and 1.4 came from ``10_clamp_eco.odb`` and
+``11_window_eco.odb`` in the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``build/flow/jiangxi_cal_window_eco.gds``
+   * - ``build/flow/jiangxi_cal_bridge_eco.gds``
      - the layout, streamed by KLayout from the ECO's DEF with the kit's cell layouts. The nine
        SRAMs are empty cells (``fakeram7_2048x39``, ``fakeram_256x64``, ``fakeram7_128x64``)
        because the kit has no layout for them.
@@ -52,7 +54,7 @@ window-eco-gds``. Release 1.3's views came from ``10_clamp_eco.odb`` in the same
 
 ``make check-views`` reads every view back with its own reader and holds it to the final DEF
 (``scripts/check_views.py``). On the clamp ECO database of R17 and of R18 every view passed,
-and on the window ECO database of R19 every view passed too.
+and on the window ECO database of R19 and the bridge ECO database of R20 every view passed too.
 
 Outline and pins
 ----------------
@@ -155,8 +157,9 @@ analysis.
 port rows to within 0.001 ps, and a
 chip made of the block alone, read through the views with the same budgets, drivers, loads and
 derates, gave each port's slack again. On the clamp ECO database of R17 and of R18 the two agree
-within 0.7 ps at every port and corner, and on the window ECO database of R19 within
-0.7 ps as well, with or without the clock drivers' delay on both sides. Each corner's view is
+within 0.7 ps at every port and corner, and on the window ECO database of R19 and the bridge
+ECO database of R20 within 0.7 ps as well, with or without the clock drivers' delay on both
+sides. Each corner's view is
 written in a session of its own, so the FF view keeps FF's clock to output (356.1 ps late at
 ``est_*``, against 612.5 ps at SS). The views that release 1.0 shipped (commit 43334a7) counted
 the clock arcs from an ideal edge and gave each input one capacitance, and differed from sign-off
@@ -194,9 +197,10 @@ Resets
 ------
 
 ``rst_cal_n`` and ``rst_cfg_n`` are active low and asynchronous. Each enters a two-flop
-synchronizer of its own clock, and the logic behind it resets synchronously, so each clock must
-run while its reset is low. The SDC bounds the wire from each reset pin to its synchronizer's
-first stage to 800 ps and checks no hold there. The Liberty views carry that bound as a setup arc
+synchronizer of its own clock, and ``rst_cfg_n`` a second one on ``clk_cal`` as well. The logic
+behind them resets synchronously, so each clock must run while its reset is low. The SDC bounds
+the wire from each reset pin to the first stage of its synchronizers to 800 ps and checks no hold
+there. The Liberty views carry that bound as a setup arc
 to the reset's own clock (-180 ps at SS), which any reset driver of the chip meets with a wide
 margin. What the chip must keep is the minimum low time.
 
@@ -238,7 +242,7 @@ The first estimate record of a subband leaves exactly 30 cycles of ``clk_cal`` a
 carries the subband's last subcarrier, for every setting (:doc:`interface`, Latency). The FFT and
 the array controller hard-code this value. ``make netlist-latency`` (``scripts/netlist_latency.sh``)
 measures it on the routed netlist: it runs the testbench's workload on the routed netlist
-(``11_window_eco.v`` in release 1.4, ``10_clamp_eco.v`` in 1.3, each with its patched bench and
+(``12_bridge_eco.v`` in release 1.5, each earlier release's netlist with its own patched bench and
 cases) in
 Verilator, with cell models made from the kit's Liberty and the project's SRAM models, and takes
 the smallest and largest latency over all subbands from the bench's own monitor. The run has no cell
@@ -311,6 +315,25 @@ returned bit 0 set, no later access can meet a fault until the next ``ARM``. On 
 
 A hang leaves the register port unusable until ``rst_cal_n``, which also clears every setting
 and status bit. The SRAMs keep their contents through that reset.
+
+Known defect of releases 1.0 to 1.4
+-----------------------------------
+
+The port half of the register bridge clears its request level only at the third ``clk_cfg``
+edge after ``rst_cfg_n`` falls, and its held words carry no reset. In releases 1.0 to 1.4 the
+``clk_cal`` half has no view of ``rst_cfg_n``. When both resets are applied at their minimum
+lengths, the ``clk_cal`` half leaves its reset about 8 ns after ``rst_cal_n`` falls, can still
+find the request level high, and executes the held words. The port half, in reset by then, never
+acknowledges that access. A request in flight when the resets fall thus takes effect after
+``rst_cal_n``: an ``ARM`` leaves the engine armed with reset settings, and a setting or flip
+write keeps its value. At power-up the same path executes whatever the unreset flops hold, for
+example an ``ARM`` before the reference table is loaded. Release 1.5 holds the ``clk_cal`` half
+off while ``rst_cfg_n`` is low.
+
+On releases 1.0 to 1.4 the chip avoids the defect by keeping ``rst_cal_n`` low until ``rst_cfg_n``
+has been low for at least 4 ``clk_cfg`` cycles, for example by releasing ``rst_cal_n`` no earlier
+than ``rst_cfg_n``. The port half's request is then low before the ``clk_cal`` half leaves its
+reset.
 
 Not checked, and estimates
 --------------------------

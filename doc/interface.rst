@@ -350,7 +350,8 @@ Register map
      - half h of fit word m (0 to 2) of chain c, element e
 
 Unused bits of a register read as zero and ignore writes. The ``ID`` version tells software
-which release it talks to. Databases before 1.3 have no ``STATUS`` bit 15, which there reads as
+how the registers behave. Release 1.5 keeps version 3, because its change shows only while both
+resets are applied. Databases before 1.3 have no ``STATUS`` bit 15, which there reads as
 zero like any unused bit.
 
 .. list-table::
@@ -368,11 +369,11 @@ zero like any unused bit.
      - 2
      - 0x4A43_0220
      - ``STATUS`` bit 15 (``delay_clamped``)
-   * - 1.4
+   * - 1.4 and 1.5
      - 3
      - 0x4A43_0320
      - the engine is not idle in the cycle after a stream fault is detected (Accesses around a
-       stream fault)
+       stream fault); from 1.5 no access starts while ``rst_cfg_n`` is low (Resets)
 
 Status bits 0 to 2 show the engine's state: ``idle`` means not armed, no burst in progress, and no
 drain, estimate, fit or output record pending. From release 1.4 the engine is also not idle in
@@ -522,8 +523,10 @@ Resets
 ------
 
 Each reset is an asynchronous input that enters a two-flop synchronizer in its own clock
-domain. The logic behind the synchronizer resets synchronously, so each clock must run while its
-reset is low. ``clk_cfg`` may stop while ``cfg_req`` and ``cfg_ack`` are low.
+domain. ``rst_cfg_n`` also enters one on ``clk_cal``, which keeps the bridge's ``clk_cal`` half
+from starting an access while the port half is in reset. The logic behind the synchronizers
+resets synchronously, so each clock must run while its reset is low. ``clk_cfg`` may stop while
+``cfg_req`` and ``cfg_ack`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +558,10 @@ margin. Neither reset clears the macros.
    A request that is raised in the first cycle after the reset ends is served.
 
 Both together
-   Each behaves as above. After both have ended the engine is idle with reset settings, and the
+   Each behaves as above, in any order and at any overlap. A request in flight when they fall
+   either takes effect before ``rst_cal_n`` takes hold, and is then cleared by it, or does not
+   take effect at all, so a request that waits behind ``rst_cal_n`` is dropped once ``rst_cfg_n``
+   falls. After both have ended the engine is idle with reset settings, and the
    first request is served once.
 
 Scan

@@ -3,9 +3,9 @@ Releases
 
 Each release of ``jiangxi_cal`` is a commit with the fresh-clone sign-off run that it gave. From
 release 1.0 on the RTL and the testbench are frozen, and every later release is an ECO script on
-a copy of the database before it, with a sign-off configuration of its own. Releases 1.3 and 1.4
-change the function, so each one's change of the RTL, model, bench and cases is a patch applied
-to a copy of the sources in the build, 1.4's after 1.3's. ``make`` still rebuilds every earlier
+a copy of the database before it, with a sign-off configuration of its own. Releases 1.3, 1.4 and
+1.5 change the function, so each one's change of the RTL, model, bench and cases is a patch
+applied to a copy of the sources in the build, each after the one before. ``make`` still rebuilds every earlier
 database, so each release can be compared with the one before it.
 
 .. list-table::
@@ -47,6 +47,66 @@ database, so each release can be compared with the one before it.
      - ``11_window_eco.odb``
      - ``signoff/jiangxi_cal_window_eco.toml``
      - engine busy in a stream fault's cycle and ``ID`` version 3, a functional ECO
+   * - 1.5
+     - 2eaed46
+     - R20
+     - ``12_bridge_eco.odb``
+     - ``signoff/jiangxi_cal_bridge_eco.toml``
+     - no register access starts while ``rst_cfg_n`` is low, a functional ECO
+
+Release 1.5
+-----------
+
+Release 1.5 fixes a defect of every earlier release at the register bridge. With both resets at
+their minimum lengths, the ``clk_cal`` half could leave its reset before the port half had
+cleared its request level, and then execute the request in flight: an ``ARM`` armed the engine
+with reset settings, and a setting or flip write kept its value after both resets. At power-up
+it executed whatever the port half's unreset flops held. From 1.5 ``rst_cfg_n`` also enters a
+two-flop synchronizer on ``clk_cal``, and the ``clk_cal`` half starts no access while it is low
+(:doc:`interface`, Resets). Ports, pins, record formats, the latency of 30 cycles, the register
+map and the ``ID`` are those of 1.4. The ``ID`` stays at version 3 because no register or access
+behaves differently outside a reset, and the reset order that avoids the defect on 1.0 to 1.4 is
+harmless on 1.5 (:doc:`integration`, Known defect of releases 1.0 to 1.4).
+
+The defect
+   The port half clears its request level at the third ``clk_cfg`` edge after ``rst_cfg_n``
+   falls, 10 to 15 ns after the fall, and ``clk_cal`` sees the level low two cycles later. The
+   ``clk_cal`` half leaves a reset of minimum length about 8.1 ns after ``rst_cal_n`` falls. Its
+   start condition (``request_sync && !acknowledge && !active``) had no term for the port
+   half's reset, so it found the level still high and executed the held words, and the port
+   half, in reset by then, never acknowledged the access. The reset minimums covered each
+   domain's own synchronizer, but not the handshake from the other domain.
+
+How the ECO works
+   ``eco/bridge_eco.patch`` holds the change of the RTL and the bench: a ``cal_sync`` of
+   ``rst_cfg_n`` on ``clk_cal`` in ``cal_control`` (``u_port_reset_sync``), the term
+   ``!port_reset`` in the start condition of ``cal_cfg_target``, and a sweep of both resets
+   against an access in flight in the bench run ``reset_both``. ``make bridge-copy`` applies it
+   after the patches of 1.3 and 1.4 to a copy under ``build/bridge``, and ``make bridge-synth``
+   synthesizes the copy with the frozen recipe. ``make bridge-eco`` then edits a copy of
+   ``11_window_eco.odb`` by hand. The two synchronizer stages take the master, place, clock leaf
+   and scan enable of the synchronized request register and follow it in its scan chain, with
+   the inverter between them that synthesis puts there. The first stage takes the inverted reset
+   pin from the net that feeds the ``clk_cfg`` synchronizer. Synthesis formed the start condition
+   twice, as start and as its inverse, so the request input of each of those two gates is
+   qualified: an AND2 where the gate takes the request, a NAND2 where it takes its inverse.
+   Before any edit the ECO times, at SS, every endpoint behind the two gates' request inputs and
+   the ``clk_cfg`` synchronizer's first stage against 25 ps for the added gate or wire. As for
+   1.3 and 1.4, only the nets whose pins change are routed again, both modes are timed at SS and
+   FF on a fresh extraction, and a setup miss under 5 ps goes back to the faster flavour of 1.1
+   in place. The sign-off configuration proves the edit against the patched copy and names the
+   two new registers under the frozen check's except with its reason.
+
+What changed
+Two synchronizer stages, the inverter between them, an AND2 and a NAND2 were added beside the
+   bridge's synchronized request and the two start gates, two start cells got a new input net,
+   and no start cell moved or was resized. The ECO routed ten nets again (sign-off's frozen
+   check counts 13 rerouted), and no path needed mending. Setup at SS stayed at +5.88 ps, hold at
+   FF at +10.00 ps, power went from 64.70211 to 64.70600 mW and leakage stayed at 1.17788 mW. The
+   bench run ``reset_both`` passed on the patched RTL and in the gate-level runs on the 1.5
+   netlist, and the four-state check passed on the routed 1.5 netlist and failed on that of 1.4.
+   Run R20 built it at commit 2eaed46 and ended ``SIGNOFF PASS jiangxi_cal_bridge_eco: 29
+   passed``, with 1.0 to 1.4 signed off again with R19's figures (``runs/r20_bridge_eco.rst``).
 
 Release 1.4
 -----------

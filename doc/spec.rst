@@ -435,6 +435,14 @@ fault). From 1.4 the engine is busy in that cycle and such an access is refused.
 second patch, applied after that of 1.3 to a copy in the build, and an ECO on the routed database
 of release 1.3. Everything else is as in 1.3.
 
+Release 1.5 changes the register bridge alone. Up to 1.4, with both resets at their minimum
+lengths, the ``clk_cal`` half could leave its reset before the port half had cleared its request
+level and then execute the request in flight, or at power-up whatever the unreset held words
+decode to. From 1.5 ``rst_cfg_n`` also enters a ``cal_sync`` on ``clk_cal``, and the ``clk_cal``
+half starts no access while it is low. The change is a third patch and an ECO on the routed
+database of release 1.4. The ``ID`` stays at version 3, since no register changes. Everything
+else is as in 1.4.
+
 Clocking and resets
 -------------------
 
@@ -458,7 +466,12 @@ the write run again after the reset, with ``FLIP_DATA`` and ``FLIP_CHECK`` back 
 word ends up as the unflipped write would leave it.
 
 Each reset enters its own ``cal_sync``, and all other logic resets synchronously, so scan needs
-no reset bypass and no flop has an asynchronous reset. Every crossing is bounded in the
+no reset bypass and no flop has an asynchronous reset. From release 1.5 ``rst_cfg_n`` enters a
+second ``cal_sync`` on ``clk_cal``. While its output is high the ``clk_cal`` half of the bridge
+starts no access, because the port half's request level and held words are stale until the port
+half's own reset has cleared them. The hold-off rises two ``clk_cal`` cycles after ``rst_cfg_n``
+falls, so it is up before the ``clk_cal`` half can leave a reset of minimum length, and it falls
+two cycles after ``rst_cfg_n`` rises, after the port half has cleared its request. Every crossing is bounded in the
 constraints by a maximum delay of 800 ps (well under one ``clk_cal`` period of settling for the
 synchronizers), with no hold check.
 

@@ -294,3 +294,30 @@ the macros, as the flow reports it.
      - 0
      - 0
      - 49,738 cells
+   * - :doc:`r20_bridge_eco` (development build, release 1.5)
+     - a08de58 and the uncommitted 1.5 code
+     - stages rebuilt on a new machine; the tree stage's netlist differed from R19's, and 1.4 read 64.70303 mW; bridge ECO and its sign-off (all but record passed)
+     - +5.30 (sign-off)
+     - 0
+     - +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,732 cells
+   * - :doc:`r20_bridge_eco` (R20, 1.0 to 1.4 rebuilt)
+     - 2eaed46
+     - fresh clone from the tree stage (second run, equal to R19's), ``make signoff``, SIGNOFF PASS on all six, figures of 1.0 to 1.4 as R19's
+     - +7.07, +7.07, +6.94, +5.48, +5.88 (sign-off)
+     - 0
+     - +2.41, +10.02, +10.00, +10.00, +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,715, 49,720, 49,720, 49,737, 49,738 cells
+   * - :doc:`r20_bridge_eco` (R20, release 1.5)
+     - 2eaed46
+     - bridge ECO, SIGNOFF PASS (``jiangxi_cal_bridge_eco``)
+     - +5.88 (sign-off)
+     - 0
+     - +10.00 (sign-off)
+     - 0
+     - 0
+     - 49,743 cells

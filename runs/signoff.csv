@@ -19,6 +19,26 @@ jiangxi_cal,setup_slack_ns,0.007065
 jiangxi_cal,synth_cells,46882
 jiangxi_cal,timed_endpoints,38966
 jiangxi_cal,wire_length_um,340460
+jiangxi_cal_bridge_eco,bench_code_cycles,1036
+jiangxi_cal_bridge_eco,bench_cycles,315772
+jiangxi_cal_bridge_eco,bench_latency_cycles,30
+jiangxi_cal_bridge_eco,bench_load_pct,80.5
+jiangxi_cal_bridge_eco,bench_stream_end_ns,246376
+jiangxi_cal_bridge_eco,bench_stream_start_ns,179693
+jiangxi_cal_bridge_eco,bench_subcarriers_per_cycle,2
+jiangxi_cal_bridge_eco,cell_area_um2,8016.23
+jiangxi_cal_bridge_eco,core_area_um2,33135.1
+jiangxi_cal_bridge_eco,die_area_um2,34012.2
+jiangxi_cal_bridge_eco,excepted_endpoints,364
+jiangxi_cal_bridge_eco,exceptions,14
+jiangxi_cal_bridge_eco,hold_slack_ns,0.01
+jiangxi_cal_bridge_eco,max_delays_ns,0.8
+jiangxi_cal_bridge_eco,period_ns,0.8138
+jiangxi_cal_bridge_eco,power_mw,64.706
+jiangxi_cal_bridge_eco,setup_slack_ns,0.005881
+jiangxi_cal_bridge_eco,synth_cells,46155
+jiangxi_cal_bridge_eco,timed_endpoints,38990
+jiangxi_cal_bridge_eco,wire_length_um,340624
 jiangxi_cal_clamp_eco,bench_code_cycles,1036
 jiangxi_cal_clamp_eco,bench_cycles,315772
 jiangxi_cal_clamp_eco,bench_latency_cycles,30
