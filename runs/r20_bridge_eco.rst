@@ -260,8 +260,8 @@ What failed or went unchecked
   goals by under 1 uW. R20 used a second run of the tree stage that equalled R19's. The cause,
   an order that the tree stage does not fix, is still in the flow of 1.0.
 - ``signoff run --release`` ran on R20's build for 1.0 (``SIGNOFF PASS jiangxi_cal: 29 passed``)
-  and was still running for 1.4 and 1.5 when this record was written, both having passed every
-  check up to ``gatesim``. The release run of 1.1 was ended by the kernel's out-of-memory killer at its
+  and for 1.4 and 1.5 (``SIGNOFF PASS``, 30 passed each, with the record check at 22 of 22
+  items on each of the three). The release run of 1.1 was ended by the kernel's out-of-memory killer at its
   mutants check while six runs shared the machine, and those of 1.2 and 1.3 were stopped to leave
   room for the rest of R20. They were not repeated. R19's release runs of 1.1 to 1.3 passed on the
   same databases.

@@ -30,9 +30,10 @@ it, `signoff run` on all six, the views and the project's own checks on the brid
 database. All 56 steps passed. `signoff run` ended `SIGNOFF PASS` on every configuration: `jiangxi_cal` 28 passed, and `jiangxi_cal_hold_eco`, `jiangxi_cal_leakage_eco`,
 `jiangxi_cal_clamp_eco`, `jiangxi_cal_window_eco` and `jiangxi_cal_bridge_eco` 29 passed each, with the figures of 1.0 to 1.4 in
 `runs/signoff.csv` unchanged from R19. `signoff run --release` on R20's build ended `SIGNOFF PASS
-jiangxi_cal: 29 passed`. The release runs of 1.4 and 1.5 had passed every check up to `gatesim`
-and were still running when this was written, and those of 1.1 to 1.3 did not end
-(`runs/r20_bridge_eco.rst`).
+jiangxi_cal: 29 passed`, and 30 passed on `jiangxi_cal_window_eco` and on
+`jiangxi_cal_bridge_eco`, every record check agreeing with `runs/signoff.csv` (22 of 22 items).
+The release runs of 1.1 to 1.3 did not end on R20's build (`runs/r20_bridge_eco.rst`); R19's
+passed on the same databases.
 `signoff lock` passes with `tb/` unchanged. Every stage up to `11_window_eco` has R19's hash
 (`make stage-manifest-check` in the run), so releases 1.0 to 1.4 and their figures are those of
 R19, and the run's manifest adds `12_bridge_eco`.
